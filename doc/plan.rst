@@ -1,0 +1,273 @@
+emap design plan
+================
+
+``emap`` is the SRv6 End.MAP and decapsulation engine of one 1.6 Tb/s mobile
+uplink slice. Two header lanes each take a 640-bit header vector per core
+cycle, look up the session behind the active SID and rewrite the header from
+the session's SID list, or tell the payload neighbor to strip the outer
+headers. The block is flat, on ASAP7, with a 1.40 GHz core clock and 24
+single-port memories. What is seen at the ports and registers is specified in
+the interface document. This note covers the structure, the clocks, the
+floorplan and the budgets behind it.
+
+Throughput and latency
+----------------------
+
+- One header per lane per cycle at 1.40 GHz gives 2.8 Gpps for the slice.
+  A 1.6 Tb/s stream of 64-byte frames needs 2.38 Gpps, so about 15% of the
+  slots of each lane carry no lookup and take the table writes.
+- The latency is 12 core cycles for every header, against the limit of 13.
+  Table writes never take a slot that a lookup needs, so it never varies.
+- The size parameter ``LANES`` is 2 and accepts 1. One lane halves the
+  throughput and the memories.
+
+Pipeline
+--------
+
+Each lane holds its own pipeline and memories. The locator table, the
+counters, the command queue and the AHB side are shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - 1
+     - ``emap_lane``
+     - Input register, valid and vector only
+   * - 2
+     - ``emap_slicer``
+     - SRH checks, active SID select
+   * - 3
+     - ``emap_locator_match``
+     - 16 masked prefix compares, lowest match wins, entry fields registered
+   * - 4
+     - ``emap_extract``
+     - Function field and 40-bit argument from any bit offset
+   * - 5
+     - ``emap_hash``
+     - Function compare, session key, two 9-bit hashes
+   * - 6
+     - ``emap_session_lookup``
+     - Address, or a claimed write, at the eight session memories
+   * - 7
+     - ``emap_session_lookup``
+     - Selected half row of each memory registered
+   * - 8
+     - ``emap_session_lookup``
+     - Eight key compares, hit select, list index, terminate flag
+   * - 9
+     - ``emap_list_read``
+     - Address, or the claimed list write, at the list memories
+   * - 10
+     - ``emap_list_read``
+     - Both SIDs and the all-zero test of S1 registered
+   * - 11
+     - ``emap_rewrite``
+     - DA, segment insert, SRH fields, command
+   * - 12
+     - ``emap_lane``
+     - Output registers
+
+The vector rides along in ``emap_delay``, one bank a stage, each bank behind
+its own clock gate that the previous stage's valid bit enables. Data flops
+carry no reset. Valid bits and control registers take the synchronous reset.
+The reserve thirteenth cycle stays unused, for placed timing to claim where
+it needs it (stage 4, stage 11 or address distribution to far memories).
+
+Memories
+--------
+
+All 24 memories are ``fakeram_256x128`` (256 words of 128 bits, single
+port), behind ``emap_sram``, which also holds chip and write enable low in
+scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Memories a lane
+     - Contents
+   * - Sessions
+     - 8
+     - 2 entries of 64 bits a row, 4,096 a lane
+   * - SID lists
+     - 4
+     - 512 lists of S0 and S1
+
+Hash h0 addresses session memories 0 to 3 and h1 memories 4 to 7, so a lookup
+reads all eight once and compares eight candidates. Plain two-choice
+placement fills only about 65% of the slots, so software relocates entries
+to reach about 98%. The kit's behavioral model of the macro ORs write data
+into the word, so the project's simulations use a model of their own that
+overwrites.
+
+Table writes
+------------
+
+AHB writes fill 256 bits of staging data and a commit register. The commit
+crosses to the core through a four-phase request and acknowledge mailbox,
+whose held command and data are qualified by the synchronised request. The
+core copies the command into a queue of four. Each lane applies session and
+list writes in slots that carry no lookup. A session write lands at stage 6
+and a list write at stage 9 of the same slot, so every header sees both
+tables as they stood at one point of the command order. A locator write waits
+until both lanes have applied every earlier command and then blocks claims for
+three cycles, until the headers that matched the old entry have passed the
+session lookup.
+
+The reload flag sits in the core domain. A core reset sets it, and only a
+commit that asks for it clears it, so no fabric reset can hide a cleared
+table from software.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Uncertainty (setup, hold)
+   * - ``clk_core``
+     - 714 ps (1.40 GHz)
+     - 10 ns
+     - 21 ps, 8 ps
+   * - ``clk_ahb``
+     - 2 ns (500 MHz)
+     - 10 ns
+     - 60 ps, 8 ps
+
+- The clocks are asynchronous. The crossings are the mailbox (held data
+  under a synchronised request and acknowledge), the status bits through
+  ``emap_sync``, and the core reset into both domains through
+  ``emap_reset_sync``.
+- ``rst_core_n`` passes a two-flop synchroniser and then acts as the core's
+  synchronous reset. A second synchroniser on ``clk_ahb`` resets the fabric
+  half of the mailbox, so that both halves restart together.
+- ``ahb_hresetn`` is the fabric's synchronous reset, used directly and timed
+  as an AHB input, so that a transfer in the first cycle after it rises is
+  taken.
+- Full scan with 16 chains, 15 in the core domain and one in the fabric
+  domain. Flops are swapped to scan flops after the floorplan and stitched by
+  location after global placement. No chain ends on a synchroniser's first
+  stage. Clock gates are integrated clock-gating cells behind
+  ``emap_clock_gate`` with the test enable on ``scan_en``.
+
+Corners and the long-life overlay
+---------------------------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, each with 5% OCV
+early and late. The memories have only a typical view, so they take 10%. A
+script builds an overlay from the installed kit at build time, and it only
+tightens:
+
+- An extra 4% late derate on cell delays at SS, for setup.
+- An extra 3% early derate on clock-path cells at FF, for hold.
+- Maximum transition of 80 ps on data nets and 60 ps on clock nets in every
+  mode.
+- Clock nets above the last buffer level route on M6 and M7, and leaf nets
+  on M2 to M5.
+
+Budgets
+-------
+
+Stage at SS
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 714
+   * - Setup uncertainty
+     - 21
+   * - Scan flop clock to QN with load and aging
+     - 96
+   * - Setup time
+     - 25
+   * - Clock-path variation between launch and capture
+     - 14
+   * - Left for logic and wire
+     - 558
+
+That is about 500 ps of nominal logic and wire once the 9% late derate is
+taken out. Paths from the memories start 240 ps late (218 ps clock to output
+with the 10% derate), so stage 7 holds only the half select and wire.
+
+Ports
+~~~~~
+
+- Header in: 285 ps of input delay leaves about 380 ps to the first register,
+  which sits within 30 um of its pin.
+- Header out: 355 ps of output delay leaves about 300 ps from the last
+  register.
+- AHB: 900 ps in and out of the 2 ns period.
+
+Hold
+~~~~
+
+Hold buffers stay under 7% of the cell area. Scan shift takes about 4%, and
+the memories' 50 ps input hold 1 to 2%. The memories hang on their own clock
+branch, clocked at least 45 ps before the register mean at FF (about 85 ps at
+SS), which covers their input hold and gives their read paths setup margin.
+
+Size
+~~~~
+
+About 19,000 synthesised cells a lane and 12,000 shared, so about 50,000, and
+about 82,000 placed after buffering, hold repair and the trees. The measured
+counts are in the run records.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as it is wide, fixed at RTL
+freeze from a starting utilization of 66%. Utilization counts standard cells,
+taps and memories over the core area, with the scan-inserted netlist. The
+memories alone take 24 x 16.72 x 84 = 33,708 um2. With the estimated 11,500
+um2 of cells the core is about 68,000 um2, or 213 um wide and 320 um tall.
+
+- Three rows of eight memories, each 84 um tall. Row N on the north edge
+  holds lane 0's session memories, row S on the south edge lane 1's, and
+  row M in the middle the list memories, one of each lane in every pair.
+- Each row is four face-to-face pairs, so the two memories of a pair put
+  their pins into one 8 um channel. A row is 4 x (2 x 16.72 + 8) = 166 um
+  wide.
+- The macro's clock, address and enables sit at its top end. Every memory
+  turns that end to its own lane's band: row N uses R180 and MX, row S MY
+  and R0, row M MY for lane 0 and MX for lane 1.
+- The channels carry a hard placement blockage, because rows that short beside
+  macros get no taps, and a soft blockage at their mouths.
+- Lane 0 runs west to east in the band between rows N and M, and lane 1 in
+  the band between M and S. With 320 um of height each band is
+  (320 - 3 x 84) / 2 = 34 um.
+- A west strip of about 30 um holds the input registers, stages 2 to 5 of
+  both lanes, the locator table and the AHB side. An east strip of about 17 um
+  holds the rewrite and the output registers.
+- Lane 0's header pins take the north half of the west and east edges, and
+  lane 1's the south half. The AHB pins sit on the north edge above the west
+  strip, ``clk_core`` on M7 at the middle of the south edge, and the reset
+  and scan pins on the south edge below the west strip.
+- Signals route on M1 to M7. M5 to M7 over the memories carry the channel
+  escapes and long nets.
+
+Power and clock structure
+-------------------------
+
+- Rails on M1 and M2, straps on M5 and M6 over the cells and over the
+  memories' M4 supply pins, and a mesh on M8 and M9 with the block's supply
+  pins on M9. No signal goes above M7.
+- The estimate is about 250 mW. The memories' Liberty gives 2.69 pJ of clock
+  energy a cycle, 3.8 mW each at 1.40 GHz, against the 2.5 mW a memory that
+  the IR target is set at.
+- Static IR drop stays within 2.5% of the supply on each rail. The sign-off
+  feeds the M9 mesh at source points no more than 50 um apart, which the
+  integration notes state as the bump assumption.
+- The ``clk_core`` root buffer sits in lane 1's band north of its pin, and
+  the pin-to-root net runs on M7. Trunk nets route on M6 and M7, leaf nets on
+  M2 to M5. ``clk_ahb`` has a small tree of its own in the north-west.
