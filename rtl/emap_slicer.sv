@@ -1,0 +1,94 @@
+// Stage 2: routing header checks and active SID select.
+module emap_slicer (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         valid_1,
+  input  logic [639:0] vector_1,
+  output logic [127:0] active_sid_2,
+  output logic         exception_2,     // a header check failed
+  output logic         has_slot_2,      // SID[SL] holds the active SID
+  output logic         room_2,          // the SRH can take one more SID
+  output logic         strip_ok_2,      // no SRH, or SL = 0
+  output logic [8:0]   strip_length_2   // outer headers in 8-byte units
+);
+
+  // HEADER FIELDS
+  logic [127:0] destination;
+  logic [7:0]   header_length;
+  logic [7:0]   routing_type;
+  logic [7:0]   segments_left;
+  logic [7:0]   last_entry;
+  logic [127:0] sid_0;
+  logic [127:0] sid_1;
+  logic [127:0] sid_2;
+  logic         routing_header;
+
+  assign destination = vector_1[639:512];
+  assign header_length = vector_1[503:496];
+  assign routing_type = vector_1[495:488];
+  assign segments_left = vector_1[487:480];
+  assign last_entry = vector_1[479:472];
+  assign sid_0 = vector_1[447:320];
+  assign sid_1 = vector_1[319:192];
+  assign sid_2 = vector_1[191:64];
+  assign routing_header = vector_1[63];
+
+  // CHECKS
+  logic [8:0] entries;
+  logic       type_four;
+  logic       list_too_long;
+  logic       in_list;
+  logic       reduced;
+  logic       exception;
+  logic       room;
+  logic       strip_ok;
+  logic [8:0] strip_length;
+
+  assign entries = {1'b0, last_entry} + 9'd1;
+  assign type_four = routing_type == 8'd4;
+
+  // 2 * (LE + 1) > HEL, written without the adder.
+  assign list_too_long = {last_entry, 1'b1} >= {1'b0, header_length};
+  assign in_list = (segments_left <= last_entry) & (segments_left <= 8'd2);
+  assign reduced = {1'b0, segments_left} == entries;
+  assign exception = routing_header & (~type_four | list_too_long | (~in_list & ~reduced));
+
+  // Both forms of SRH can grow only while LE is at most 1 and there are no TLVs.
+  assign room = routing_header & (((last_entry == 8'd0) & (header_length == 8'd2)) | ((last_entry == 8'd1) & (header_length == 8'd4)));
+  assign strip_ok = ~routing_header | (segments_left == 8'd0);
+  assign strip_length = routing_header ? {1'b0, header_length} + 9'd6 : 9'd5;
+
+  // ACTIVE SID
+  logic [127:0] active_sid;
+
+  always_comb begin
+    active_sid = destination;
+    if (routing_header & in_list) begin
+      case (segments_left[1:0])
+        2'd0:    active_sid = sid_0;
+        2'd1:    active_sid = sid_1;
+        default: active_sid = sid_2;
+      endcase
+    end
+  end
+
+  // STAGE 2 REGISTER
+  logic stage_clk;
+
+  emap_clock_gate u_gate (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .enable    (valid_1),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    active_sid_2 <= active_sid;
+    exception_2 <= exception;
+    has_slot_2 <= routing_header & in_list;
+    room_2 <= room;
+    strip_ok_2 <= strip_ok;
+    strip_length_2 <= strip_length;
+  end
+
+endmodule
