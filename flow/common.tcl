@@ -1,0 +1,141 @@
+source [expr {[info exists ::env(EMAP_SETTINGS)] ? $::env(EMAP_SETTINGS) : "flow/settings.tcl"}]
+set_thread_count $threads
+
+set build $::env(EMAP_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+proc read_timing_libs {corner} {
+    foreach file [kit_libs $::vt_layout $corner] {
+        read_liberty $file
+    }
+    read_liberty $::memory_lib
+}
+
+proc read_physical_libs {} {
+    read_lef $::tech_lef
+    foreach vt $::vt_layout {
+        read_lef [cell_lef $vt]
+    }
+    read_lef $::memory_lef
+}
+
+# The saved database of the stage before, with the setup corner's views.
+proc load_stage {} {
+    read_timing_libs $::env(SIGNOFF_CORNER)
+    read_db $::env(EMAP_IN)
+    set_dont_use $::dont_use
+}
+
+# A hook holds the router's own commands for one point of the flow, if it has any.
+proc hook {name} {
+    set file $::env(EMAP_HOOKS)/$name.tcl
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::env(EMAP_FUNC_SDC)
+    source $::platform_dir/setRC.tcl
+}
+
+proc save_stage {} {
+    write_db $::env(EMAP_OUT)
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Memories by master name, each with its lane, kind and index taken from its path. The
+# path may name the lane as u_lane_1 or lane[1], and the memory as u_list_mem_2, as
+# u_list_mem[2] in an instance array, or as u_list_mem inside a generate block g_list[2].
+proc find_memories {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::memory_master} continue
+        set path [string map {\\ {}} [$inst getName]]
+        if {![regexp {lane\w*?(?:_|\[)(\d+)} $path -> lane]} {
+            error "no lane in the path of memory $path"
+        }
+        if {![regexp {(session|list)_mem(?:_(\d+)|\[(\d+)\])?} $path -> kind suffix element]} {
+            error "no session or list memory in the path of $path"
+        }
+        set index "$suffix$element"
+        if {$index eq ""} {
+            set parts [split $path ./]
+            set at [lsearch -regexp $parts "${kind}_mem"]
+            if {$at < 1 || ![regexp {\[(\d+)\]} [lindex $parts $at-1] -> index]} {
+                error "no index for memory $path"
+            }
+        }
+        lappend found [dict create inst $inst lane $lane kind $kind index $index]
+    }
+    return $found
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The signal inputs of a cell that passes a clock or a level on: a clock gate's clock, or
+# the one input of a buffer or inverter.
+proc through_input {inst} {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+        return [$inst findITerm CLK]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+}
+
+# The port behind a pin or net, through clock gates, buffers and inverters, or the driving
+# register.
+proc source_of {object} {
+    set net [expr {[$object getTypeName] eq "dbNet" ? $object : [$object getNet]}]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return {}
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set from [driver $net]
+        if {$from eq "NULL"} {
+            return {}
+        }
+        set inst [$from getInst]
+        set master [$inst getMaster]
+        if {![string match ICG* [$master getName]] && ([$master isSequential] || [$master isBlock])} {
+            return [list register $inst]
+        }
+        set iterm [through_input $inst]
+        if {$iterm eq "NULL"} {
+            return [list logic $inst]
+        }
+        set net [$iterm getNet]
+    }
+    return {}
+}

@@ -1,0 +1,47 @@
+source flow/common.tcl
+load_stage
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# SCAN FLOP SWAP
+# Every plain flop becomes the scan flop of the same drive and Vt. SDFH has QN only, as the
+# plain flops do, so functional data keeps its polarity and only the chains invert.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    foreach {plain scan} $scan_swap {
+        if {![string match ${plain}_* $name]} continue
+        set twin [$db findMaster [string map [list $plain $scan] $name]]
+        if {$twin eq "NULL"} {
+            error "no scan twin for $name"
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        set inst_name [$inst getName]
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $inst_name]
+        dict for {pin net} $nets {
+            [$inst findITerm $pin] connect $net
+        }
+        incr swapped
+    }
+}
+
+set left 0
+foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+        incr left
+    }
+}
+if {$left > 0} {
+    error "$left flops have no scan twin"
+}
+puts "scan swap: $swapped flops"
+
+save_stage
