@@ -433,14 +433,16 @@ module emap_tb;
     // sampled 50 ps after that edge, which is what the slave holds at the next rising edge.
     task ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                       input logic [2:0] size, output logic [31:0] rdata, output bit error,
-                      input bit release_reset = 0, input logic [1:0] trans = 2'b10);
+                      input bit release_reset = 0, input logic [1:0] trans = 2'b10,
+                      input bit selected = 1);
       int  waits = 0;
       bit  error_first = 0;
-      bit  taken = trans[1];
+      bit  taken;
       @(negedge clk_ahb);
       ahb_active = 1;
       if (release_reset) bus_hresetn = 1'b1;
-      bus_hsel = 1'b1;
+      taken = trans[1] && selected && bus_hresetn;
+      bus_hsel = selected;
       bus_htrans = trans;
       bus_haddr = address;
       bus_hwrite = write;
@@ -484,7 +486,7 @@ module emap_tb;
       ahb_active = 0;
       ahb_ended_ns = $realtime;
       if (!taken) begin
-        if (error) fail($sformatf("ERROR response to an idle transfer at %h", address));
+        if (error) fail($sformatf("ERROR response to a transfer at %h that is not taken", address));
       end
       else if (bad_access(write, address, size)) begin
         if (!error) fail($sformatf("%s of %h with size %0d got OKAY, expected ERROR", write ? "write" : "read",
@@ -934,6 +936,14 @@ module emap_tb;
       return wrap_header(active, random_shape(mix));
     endfunction
 
+    // A header that reads no session memory leaves its slot free for a table write.
+    function logic [639:0] slot_free_header();
+      logic [639:0] header;
+      do header = random_header(MIX_RANDOM);
+      while (software.lookup(header).lookup);
+      return header;
+    endfunction
+
     // TRAFFIC
     task push_header(int lane, logic [639:0] header);
       feed_t item;
@@ -1010,6 +1020,15 @@ module emap_tb;
           return;
         end
       end
+    endtask
+
+    task wait_status_ready();
+      logic [31:0] status;
+      for (int i = 0; i < 100; i++) begin
+        ahb_read(ADDR_STATUS, status);
+        if (status[STATUS_READY]) return;
+      end
+      fail("STATUS never showed the core ready");
     endtask
 
     task fabric_reset_low();
@@ -1337,6 +1356,34 @@ module emap_tb;
         drain();
       end
 
+      // OVERLAPPING LOCATORS
+      // Short prefixes let several valid entries match one SID, and the lowest must win.
+      for (int round = 0; round < 8; round++) begin
+        for (int k = 0; k < 6; k++) begin
+          int             length = chance(25) ? random_below(128) : random_below(5);
+          locator_entry_t entry = make_locator(random64(), length, random_below(128), 16'(random64()),
+                                               random_below(128));
+          entry.valid = chance(60);
+          write_locator(random_below(16), entry);
+        end
+        wait_queue_empty();
+        for (int i = 0; i < 48; i++) begin
+          for (int l = 0; l < LANES; l++) begin
+            int           e = random_below(16);
+            logic [127:0] sid = random128();
+            if (chance(50)) sid = entry_sid(software.locator[e], random_argument(e), chance(50));
+            push_header(l, wrap_header(sid, random_shape(MIX_WORKLOAD)));
+          end
+        end
+        drain();
+      end
+      begin
+        locator_entry_t unused = '0;
+        load_locators();
+        write_locator(15, unused);
+        wait_queue_empty();
+      end
+
       traffic(600, 90, 90, MIX_RANDOM);
       drain();
       check_counters_quiet(0, 15);
@@ -1510,6 +1557,7 @@ module emap_tb;
             if (value[10:0] != 11'h414) fail($sformatf("QUEUE %h with lane 1 saturated, expected 414", value));
             add_session(0, arguments[4], random_list(), 0, -1, RESPONSE_ERROR);
             check_status("queue full");
+            commit_reload();
             clear_sticky();
             check_status("sticky cleared");
             for (int i = 0; i < 2; i++) begin
@@ -1546,6 +1594,30 @@ module emap_tb;
       drain();
       wait_queue_empty();
 
+      // FULL LANES THAT LEAVE EVERY SLOT FREE
+      // Exceptions, NOLOC and NOFUNC headers need no lookup, so each command lands in the
+      // next slot and the queue never fills however fast commits arrive.
+      fork
+        begin
+          for (int i = 0; i < 2000; i++) begin
+            while (feed[0].size() >= 16 || feed[1].size() >= 16) @(negedge clk_core);
+            push_header(0, slot_free_header());
+            push_header(1, slot_free_header());
+          end
+        end
+        begin
+          repeat (40) @(negedge clk_core);
+          for (int i = 0; i < 12; i++) begin
+            if (i % 3 == 2) write_list(random_list(), random_sid_value(), random_sid_value());
+            else add_session(0, random_argument(0), random_list(), 0);
+            read_queue(value);
+            if (value[2:0] > 1) fail($sformatf("QUEUE %h with every slot free", value));
+          end
+        end
+      join
+      drain();
+      wait_queue_empty();
+
       // QUEUE UNDER NEAR-SATURATION
       // Lane 1 has about one free slot in a hundred, so it lags lane 0 by up to four
       // commands while commits keep arriving. A commit may find the queue full.
@@ -1577,12 +1649,15 @@ module emap_tb;
       logic [31:0] value;
       logic [47:0] count;
       logic [127:0] first = random_sid_value();
-      session_t     old_sessions [$];
-      int           unmatched;
+      session_t       old_sessions [$];
+      locator_entry_t old_locators [16];
+      int             cleared_lists [6] = '{8, 10, 12, 14, 500, 502};
+      int             unmatched;
       standard_tables(16, 24, 10);
 
       // MID-TRAFFIC CORE RESET
       old_sessions = sessions;
+      old_locators = software.locator;
       fork
         traffic(1200, 90, 90, MIX_WORKLOAD);
         begin
@@ -1605,6 +1680,10 @@ module emap_tb;
           check_status("reload cleared");
           wait_queue_empty();
           check_counters_quiet(0, 15);
+          for (int e = 0; e < 15; e++) begin
+            push_header(0, wrap_header(entry_sid(old_locators[e], random_argument(e), 1), SHAPE_NONE));
+            push_header(1, wrap_header(entry_sid(old_locators[e], random_argument(e), 1), SHAPE_FULL));
+          end
           load_locators();
           wait_queue_empty();
         end
@@ -1620,6 +1699,16 @@ module emap_tb;
       traffic(300, 90, 90, MIX_WORKLOAD);
       drain();
       if (class_count[CLASS_MAP1] + class_count[CLASS_MAP2] == 0) fail("no header was mapped before the reset");
+
+      // LISTS CLEARED
+      // These lists were loaded before the reset and are not loaded again.
+      foreach (cleared_lists[k]) add_session(0, random_argument(0), cleared_lists[k], 0);
+      wait_queue_empty();
+      for (int k = sessions.size() - 6; k < sessions.size(); k++) begin
+        push_header(0, wrap_header(session_sid(k), SHAPE_FULL));
+        push_header(1, wrap_header(session_sid(k), SHAPE_NONE));
+      end
+      drain();
       load_lists(8);
       load_sessions(16, 10);
       wait_queue_empty();
@@ -1678,6 +1767,46 @@ module emap_tb;
       check_status("fabric reset with reload set");
       commit_reload();
       check_status("reload cleared again");
+
+      // CORE RESET WHILE AN ACCESS WAITS ON THE CORE
+      // The reset is asserted from 6 to 16 ns into a commit, a QUEUE read or a counter
+      // read, so that it meets the access before and after the core has answered.
+      for (int trial = 0; trial < 20; trial++) begin
+        int          kind = trial % 3;
+        logic [15:0] address = kind == 0 ? ADDR_COMMIT : (kind == 1 ? ADDR_QUEUE : ADDR_MISS_COUNT + 16'd12);
+        logic [31:0] rdata;
+        bit          error;
+        logic [63:0] misses;
+        if (kind == 2) begin
+          write_locator(3, make_locator(64'h2001_0db8_000c_0100, 56, 60, 16'hbeef, 100));
+          wait_queue_empty();
+          for (int i = 0; i <= trial; i++)
+            push_header(i % 2, wrap_header(locator_sid(3, random_argument(3), 1), SHAPE_NONE));
+          drain();
+        end
+        misses = miss_count[3];
+        fork
+          ahb_transfer(kind == 0, address, make_commit(TARGET_LIST, 40 + trial), 3'd2, rdata, error);
+          begin
+            #(6.0 + 0.5 * trial);
+            core_reset(3.0);
+          end
+        join
+        repeat (4) @(negedge clk_core);
+        if (core_ready_seen) fail("core_ready still high after a core reset");
+        if (error) sticky_must[STICKY_NOT_READY] = 1;
+        else if (kind == 1 && rdata != 0) fail($sformatf("QUEUE %h read at a core reset with nothing queued", rdata));
+        else if (kind == 2 && 64'(rdata) != misses)
+          fail($sformatf("MISS_COUNT[3] %0d read at a core reset, expected %0d", rdata, misses));
+        wait_core_ready();
+
+        // The first commit once STATUS shows the core ready is taken.
+        wait_status_ready();
+        commit_reload();
+        check_status("access met by a core reset");
+        clear_sticky();
+      end
+
       standard_tables(8, 16, 10);
       traffic(400, 90, 90, MIX_WORKLOAD);
       drain();
@@ -1705,6 +1834,10 @@ module emap_tb;
           first[31:0] = 32'h600d_f00d;
           stage({second, 128'h0}, 8);
           fabric_reset_low();
+
+          // TRANSFERS IN RESET ARE NOT TAKEN
+          for (int w = 4; w < 8; w++) ahb_write(ADDR_DATA + 16'(4 * w), 32'(random64()), RESPONSE_ANY);
+          ahb_write(ADDR_COMMIT, make_commit(TARGET_LIST, list), RESPONSE_ANY);
           repeat (7) @(negedge clk_ahb);
           fabric_release_with_write(ADDR_DATA, first[31:0]);
           stage({second, first}, 8);
@@ -1778,6 +1911,17 @@ module emap_tb;
         ahb_transfer(1, ADDR_DATA + 16'd12, 32'hffff_ffff, 3'd2, rdata, error, 0, 2'b00);
         ahb_transfer(1, ADDR_DATA + 16'd16, 32'hffff_ffff, 3'd2, rdata, error, 0, 2'b01);
         ahb_transfer(0, ADDR_QUEUE, 32'h0, 3'd2, rdata, error, 0, 2'b00);
+
+        // Transfers to another slave. Were the commit taken, locator 0 would be
+        // rebuilt from the staged SID and the traffic below would see it.
+        for (int w = 0; w < 4; w++)
+          ahb_transfer(1, ADDR_DATA + 16'(4 * w), 32'(random64()), 3'd2, rdata, error, 0, 2'b10, 0);
+        ahb_transfer(1, ADDR_COMMIT, make_commit(TARGET_LOCATOR, 0), 3'd2, rdata, error, 0, 2'b10, 0);
+        ahb_transfer(0, ADDR_HIT_COUNT, 32'h0, 3'd2, rdata, error, 0, 2'b11, 0);
+        ahb_write(16'h0030, 32'h0, RESPONSE_ERROR);
+        ahb_transfer(1, ADDR_STATUS, 32'h0f00, 3'd2, rdata, error, 0, 2'b10, 0);
+        check_status("unselected transfers");
+        clear_sticky();
       end
 
       // READS THAT RETURN ZERO

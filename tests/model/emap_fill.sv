@@ -3,6 +3,7 @@ module emap_fill;
 
   localparam int SLOTS = 4096;
   localparam int MAX_MOVES = 6;
+  localparam int MIN_FILL = SLOTS * 97 / 100;   // relocation should place about 98%
 
   emap_tables  tables;
   logic [43:0] slot_key [SLOTS];
@@ -157,6 +158,10 @@ module emap_fill;
 
       lost = check_all();
       errors += lost;
+      if (relocated_fill < MIN_FILL) begin
+        errors++;
+        $display("trial %0d: relocation placed only %0d keys", trial, relocated_fill);
+      end
       $display("trial %0d: plain placement %0d of %0d (%0.1f%%), with relocation %0d (%0.1f%%), %0d moves, %0d lost",
                trial, plain_fill, SLOTS, 100.0 * plain_fill / SLOTS, relocated_fill,
                100.0 * relocated_fill / SLOTS, moves, lost);

@@ -33,7 +33,7 @@ module emap_ref_check;
   endfunction
 
   initial begin
-    emap_tables     tables = new();
+    emap_tables     tables;
     table_command_t command;
     locator_entry_t entry;
     lookup_result_t result;
@@ -51,6 +51,8 @@ module emap_ref_check;
     logic [639:0]   expected;
     logic [63:0]    metadata;
 
+    tables = new();
+
     // HASHES
     if (order_of_x(POLY_H0) != 511) begin errors++; $display("h0 polynomial is not primitive"); end
     if (order_of_x(POLY_H1) != 511) begin errors++; $display("h1 polynomial is not primitive"); end
@@ -63,8 +65,8 @@ module emap_ref_check;
       $display("x^9 reduces wrongly");
     end
     for (int i = 0; i < 1000; i++) begin
-      logic [43:0] x = next_random();
-      logic [43:0] y = next_random();
+      automatic logic [43:0] x = next_random();
+      automatic logic [43:0] y = next_random();
       if (hash0(x ^ y) != (hash0(x) ^ hash0(y)) || hash1(x ^ y) != (hash1(x) ^ hash1(y))) begin
         errors++;
         $display("hash is not linear for %h %h", x, y);
