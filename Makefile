@@ -60,7 +60,7 @@ define run_timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; cat $(LOGS)/$(1).time
 endef
 
-.PHONY: all synth overlay place placed_report ir check clean FORCE
+.PHONY: all synth overlay place placed_report ir check cts_report route final ci-flow handoff clean FORCE
 all: place
 
 # OVERLAY
@@ -103,29 +103,40 @@ LAYOUT_STAGES := \
 	pdn:3_pins.odb:4_pdn.odb: \
 	taps:4_pdn.odb:5_taps.odb: \
 	scan_swap:5_taps.odb:6_1_scan_swap.odb: \
-	global_place:6_1_scan_swap.odb:6_2_global_place.odb:timed \
-	scan_chains:6_2_global_place.odb:6_3_scan_chains.odb:timed \
-	resize:6_3_scan_chains.odb:7_1_resize.odb:timed \
-	detail_place:7_1_resize.odb:7_2_detail_place.odb:timed
+	regions:6_1_scan_swap.odb:6_2_regions.odb: \
+	global_place:6_2_regions.odb:6_3_global_place.odb:timed \
+	scan_chains:6_3_global_place.odb:6_4_scan_chains.odb:timed \
+	resize:6_4_scan_chains.odb:7_1_resize.odb:timed \
+	detail_place:7_1_resize.odb:7_2_detail_place.odb:timed \
+	cts:7_2_detail_place.odb:8_1_cts.odb:timed \
+	cts_repair:8_1_cts.odb:8_2_cts_repair.odb:timed \
+	hold_fast:8_2_cts_repair.odb:8_3_hold_fast.odb:timed:FF \
+	global_route:8_3_hold_fast.odb:9_1_global_route.odb:timed \
+	detail_route:9_1_global_route.odb:9_2_detail_route.odb:timed \
+	final:9_2_detail_route.odb:10_final.odb:timed
 
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_in = $(word 2,$(subst :, ,$(1)))
 stage_out = $(word 3,$(subst :, ,$(1)))
 stage_timed = $(word 4,$(subst :, ,$(1)))
+stage_corner = $(word 5,$(subst :, ,$(1)))
+
+# A stage that names the fast corner times hold there, with the fast role's derates.
+corner_env = $(if $(call stage_corner,$(1)),SIGNOFF_CORNER=$(call stage_corner,$(1)) SIGNOFF_ROLE=fast)
 
 define layout_stage
 $(SIGNATURES)/$(call stage_name,$(1)).sig: $(BUILD)/$(call stage_in,$(1)) flow/$(call stage_name,$(1)).tcl $(STAGE_SCRIPTS) $(if $(call stage_timed,$(1)),$(TIMED)) FORCE
 	$$(signature)
 
 $(BUILD)/$(call stage_out,$(1)): $(SIGNATURES)/$(call stage_name,$(1)).sig
-	$$(call run_timed,$(basename $(call stage_out,$(1))),EMAP_IN=$(BUILD)/$(call stage_in,$(1)) EMAP_OUT=$$@ $(LAYOUT_RUN) flow/$(call stage_name,$(1)).tcl)
+	$$(call run_timed,$(basename $(call stage_out,$(1))),EMAP_IN=$(BUILD)/$(call stage_in,$(1)) EMAP_OUT=$$@ $(call corner_env,$(1)) $(LAYOUT_RUN) flow/$(call stage_name,$(1)).tcl)
 
 .PHONY: $(call stage_name,$(1)) do-$(call stage_name,$(1))
 $(call stage_name,$(1)): $(BUILD)/$(call stage_out,$(1))
 
 # Runs the stage alone from the saved database before it.
 do-$(call stage_name,$(1)):
-	$$(call run_timed,$(basename $(call stage_out,$(1))),EMAP_IN=$(BUILD)/$(call stage_in,$(1)) EMAP_OUT=$(BUILD)/$(call stage_out,$(1)) $(LAYOUT_RUN) flow/$(call stage_name,$(1)).tcl)
+	$$(call run_timed,$(basename $(call stage_out,$(1))),EMAP_IN=$(BUILD)/$(call stage_in,$(1)) EMAP_OUT=$(BUILD)/$(call stage_out,$(1)) $(call corner_env,$(1)) $(LAYOUT_RUN) flow/$(call stage_name,$(1)).tcl)
 endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
@@ -142,14 +153,92 @@ $(REPORTS)/placed.summary.txt: $(SIGNATURES)/placed_report.sig
 	$(call run_timed,placed_report,EMAP_IN=$(BUILD)/7_2_detail_place.odb EMAP_OUT= $(LAYOUT_RUN) flow/report_placed.tcl)
 	cat $@
 
-# IR ESTIMATE ON THE FIRST FLOORPLAN
-ir: $(REPORTS)/ir_floorplan.txt
+# TIMING BEHIND THE TREE
+# Setup at SS and hold at both corners, each corner in a session of its own.
+cts_report: $(REPORTS)/cts.SS.txt $(REPORTS)/cts.FF.txt
+
+$(REPORTS)/cts.%.txt: $(BUILD)/8_3_hold_fast.odb flow/report_stage.tcl
+	$(call run_timed,cts_report_$*,EMAP_IN=$< EMAP_OUT=$@ SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(if $(filter FF,$*),fast,slow) $(LAYOUT_RUN) flow/report_stage.tcl)
+	cat $@
+
+# IR ESTIMATE ON THE FIRST FLOORPLAN AND ON THE PLACED DESIGN
+# Both write the rails' source points for sign-off to $(BUILD)/power_sources.toml.
+ir: $(REPORTS)/ir_floorplan.txt $(REPORTS)/ir_placed.txt
 
 $(SIGNATURES)/ir.sig: $(BUILD)/5_taps.odb flow/ir.tcl $(STAGE_SCRIPTS) FORCE
 	$(signature)
 
 $(REPORTS)/ir_floorplan.txt: $(SIGNATURES)/ir.sig
 	$(call run_timed,ir_floorplan,EMAP_IN=$(BUILD)/5_taps.odb EMAP_OUT=$@ $(LAYOUT_RUN) flow/ir.tcl)
+
+$(SIGNATURES)/ir_placed.sig: $(BUILD)/7_2_detail_place.odb flow/ir.tcl $(STAGE_SCRIPTS) FORCE
+	$(signature)
+
+$(REPORTS)/ir_placed.txt: $(SIGNATURES)/ir_placed.sig
+	$(call run_timed,ir_placed,EMAP_IN=$(BUILD)/7_2_detail_place.odb EMAP_OUT=$@ $(LAYOUT_RUN) flow/ir.tcl)
+
+# ROUTED DESIGN AND GDS
+route: $(BUILD)/9_2_detail_route.odb
+
+FINAL := $(BUILD)/final
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+final: $(FINAL)/emap.gds $(FINAL)/emap.png
+
+$(FINAL)/emap.def: $(BUILD)/10_final.odb
+
+# The memories have no layout in the kit, so their cells may stay empty.
+$(FINAL)/emap.gds: $(BUILD)/10_final.odb flow/stream_gds.py
+	$(call run_timed,stream_gds,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(FINAL)/emap.def -rd top=$(TOP) \
+		-rd "cells=$(CELL_GDS)" -rd "lefs=$(STREAM_LEFS)" -rd "allow_empty=fakeram_" -rd out=$@ -r flow/stream_gds.py)
+
+$(FINAL)/emap.png: $(BUILD)/10_final.odb flow/picture.tcl
+	EMAP_DEF=$(FINAL)/emap.def EMAP_OUT=$@ EMAP_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# CI FLOW
+# The flow at full size through detailed routing, held to its constraints, macros, supplies,
+# routes and slack at both corners.
+ci-flow: $(BUILD)/9_2_detail_route.odb
+	EMAP_IN=$< $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.SS.txt | grep -E '^(FAIL|CI FLOW)'
+	EMAP_IN=$< SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.FF.txt | grep -E '^(FAIL|CI FLOW)'
+
+# HAND-OFF VIEWS
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/emap.gds $(HANDOFF)/emap.def $(HANDOFF)/emap.lef $(HANDOFF)/emap.v $(HANDOFF)/emap.spef \
+	$(foreach corner,SS TT FF,$(HANDOFF)/emap_$(corner).lib) $(HANDOFF)/emap_func.sdc $(HANDOFF)/emap_shift.sdc \
+	$(HANDOFF)/emap_overlay.tcl $(HANDOFF)/clock_wires.txt
+
+handoff: $(HANDOFF_VIEWS)
+	@grep -q '^0 trunk nets' $(HANDOFF)/clock_wires.txt || { grep FLAG $(HANDOFF)/clock_wires.txt | head; exit 1; }
+
+$(HANDOFF)/emap.gds $(HANDOFF)/emap.def $(HANDOFF)/emap.v $(HANDOFF)/emap.spef: $(HANDOFF)/%: $(FINAL)/% $(FINAL)/emap.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/emap_overlay.tcl: $(OVERLAY)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/emap.lef: $(BUILD)/10_final.odb flow/handoff_view.tcl
+	@mkdir -p $(@D)
+	$(call run_timed,handoff_lef,EMAP_IN=$< EMAP_OUT=$@ EMAP_VIEW=lef $(LAYOUT_RUN) flow/handoff_view.tcl)
+
+role_of = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+
+$(HANDOFF)/emap_%.lib: $(BUILD)/10_final.odb flow/handoff_view.tcl $(TIMED)
+	@mkdir -p $(@D)
+	$(call run_timed,handoff_lib_$*,EMAP_IN=$< EMAP_OUT=$@ EMAP_VIEW=liberty SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(call role_of,$*) $(LAYOUT_RUN) flow/handoff_view.tcl)
+
+$(HANDOFF)/emap_func.sdc $(HANDOFF)/emap_shift.sdc: $(HANDOFF)/emap_%.sdc: $(BUILD)/10_final.odb flow/handoff_view.tcl constraints/emap_%.sdc $(OVERLAY)
+	@mkdir -p $(@D)
+	$(call run_timed,handoff_sdc_$*,EMAP_IN=$< EMAP_OUT=$@ EMAP_VIEW=sdc EMAP_MODE_SDC=constraints/emap_$*.sdc $(LAYOUT_RUN) flow/handoff_view.tcl)
+
+$(HANDOFF)/clock_wires.txt: $(BUILD)/10_final.odb flow/clock_wires.tcl
+	@mkdir -p $(@D)
+	$(call run_timed,clock_wires,EMAP_IN=$< EMAP_DEF=$(FINAL)/emap.def EMAP_OUT=$@ $(LAYOUT_RUN) flow/clock_wires.tcl)
+	cat $@
 
 # OWN CHECK OF THE PLACED DESIGN
 check: $(BUILD)/7_2_detail_place.odb

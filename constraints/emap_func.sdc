@@ -81,15 +81,17 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
 
-# The tester drives scan_in and strobes scan_out only while scan_en is high. With scan_en
-# held low here, scan_in reaches no timed pin and scan_out is never sampled.
-set_false_path -from [get_ports {scan_in[*]}]
+# The tester drives scan_in and strobes scan_out only while scan_en is high. The chains'
+# first scan inputs keep their setup check in this mode, so the way from scan_in is held
+# to the shift period, as in emap_shift.sdc, and only the paths to scan_out are left out.
+set_max_delay -from [get_ports {scan_in[*]}] 10000
 set_false_path -to [get_ports {scan_out[*]}]
 
 # CORE RESET
 # rst_core_n is asynchronous and only enters two-flop synchronisers, one in each domain.
 # We bound it to one core period, so that both domains see a release within about one
 # core cycle of each other, and leave hold out because the release has no edge relation.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 714
 set_false_path -hold -from [get_ports rst_core_n]
 

@@ -90,6 +90,7 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
 # rst_core_n is asynchronous and only enters two-flop synchronisers, one in each domain.
 # We keep the functional bound of one core period, so that the mode changes nothing for
 # the reset, and leave hold out because the release has no edge relation.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 714
 set_false_path -hold -from [get_ports rst_core_n]
 

@@ -207,6 +207,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set clocks {}
     set wire 0.0
     set longest 0.0
+    set longest_at ""
     while {[llength [set next [scan_loads $net]]] == 1} {
         set inst [lindex $next 0]
         if {[dict exists $on_chain $inst]} break
@@ -216,7 +217,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             lassign [center $inst] x1 y1
             set hop [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
             set wire [expr {$wire + $hop}]
-            set longest [expr {max($longest, $hop)}]
+            if {$hop > $longest} {
+                set longest $hop
+                set longest_at [format "%.0f,%.0f to %.0f,%.0f" $x0 $y0 $x1 $y1]
+            }
         }
         lappend members $inst
         dict set clocks [lindex [source_of [$inst findITerm CLK]] 1] 1
@@ -225,10 +229,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]] kind last
     set last_ok [expr {$kind eq "register" && $last eq [lindex $members end]}]
     lassign [source_of [[lindex $members end] findITerm D]] kind from
-    set first_stage [expr {$kind eq "port" || ($kind eq "register" && [lindex [source_of [$from findITerm CLK]] 1] ni [dict keys $clocks])}]
+    if {$kind eq "register"} {
+        set clock_pin [$from findITerm [expr {[[$from getMaster] isBlock] ? "clk" : "CLK"}]]
+        set from_clock [lindex [source_of $clock_pin] 1]
+    }
+    set first_stage [expr {($kind eq "port" && $from eq "rst_core_n") || ($kind eq "register" && $from_clock ni [dict keys $clocks])}]
     set want [expr {$chain == $scan_fabric_chain ? "clk_ahb" : "clk_core"}]
     judge [expr {$last_ok && [dict keys $clocks] eq $want && !$first_stage}] \
-        [format "chain %d: %d flops on %s, %.0f um, longest hop %.0f um, ends at scan_out\[%d\]%s" $chain [llength $members] [dict keys $clocks] $wire $longest $chain [expr {$first_stage ? " on a synchroniser's first stage" : ""}]]
+        [format "chain %d: %d flops on %s, %.0f um, longest hop %.0f um (%s), ends at scan_out\[%d\]%s" $chain [llength $members] [dict keys $clocks] $wire $longest $longest_at $chain [expr {$first_stage ? " on a synchroniser's first stage" : ""}]]
 }
 set flops 0
 set unchained 0

@@ -139,3 +139,43 @@ proc source_of {object} {
     }
     return {}
 }
+
+# Clock nets found from the clock ports through buffers, inverters and gates: the net from
+# the clk_core pin to the root, the trunk nets that drive only tree cells, and the leaf
+# nets that reach registers or memories.
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set pin_nets [list [[$block findBTerm clk_core] getNet]]
+    set trunk {}
+    set leaves {}
+    set pending [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_ahb] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+                set leaf 1
+            } elseif {[through_input $inst] eq $iterm} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+        if {[lsearch -exact $pin_nets $net] >= 0} continue
+        if {$leaf} {
+            lappend leaves $net
+        } else {
+            lappend trunk $net
+        }
+    }
+    return [list $pin_nets $trunk $leaves]
+}

@@ -182,4 +182,19 @@ foreach west $memory_boxes {
     }
 }
 
+# EAST CORNERS
+# The east strip beside rows N and S is a pocket that only the band's edge can reach, so
+# it takes few cells. Logic placed there, such as the rewrite, pulls hundreds of wires
+# through the strip's narrow width and overflows it.
+set memory_right 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set memory_right [expr {max($memory_right, [um [[$inst getBBox] xMax]])}]
+    }
+}
+set south_top [expr {[dict get $row_y south] + $memory_height}]
+set north_bottom [dict get $row_y north]
+create_blockage -region [list $memory_right 0 $width $south_top] -soft
+create_blockage -region [list $memory_right $north_bottom $width $height] -soft
+
 save_stage

@@ -5,6 +5,6 @@ set_routing_layers -signal $route_min_layer-$route_max_layer
 
 # GLOBAL PLACEMENT
 # Scan inputs are still open, so the chains do not pull flops together.
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven {*}$place_routability -density $place_density -random_seed $place_seed
 
 save_stage

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 over cells and memories, a sparse M7 layer that
 # carries the stack to the M8 and M9 mesh, and the block's supply pins on M9.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 strap core M5 $m5_strap
@@ -38,19 +38,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_master -halo {0 0 0 0}
 add_pdn_connect -grid memories -layers {M4 M5}
 
-pdngen
+pdngen -dont_add_pins
 
-# The core fills the die, so rails and straps touch its edge and would become pins too. The
-# block's supply pins are the M9 mesh alone.
+# SUPPLY PINS
+# The core fills the die, so pdngen would make a pin of every rail and strap that touches
+# its edge. The block's supply pins are made here from the M9 straps alone.
+set block [ord::get_db_block]
+set top [[ord::get_db_tech] findLayer M9]
 foreach net {VDD VSS} {
-    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
-        foreach pin [$bterm getBPins] {
-            foreach box [$pin getBoxes] {
-                if {[[$box getTechLayer] getName] ne "M9"} {
-                    odb::dbBPin_destroy $pin
-                    break
-                }
-            }
+    set net_object [$block findNet $net]
+    set bterm [lindex [$net_object getBTerms] 0]
+    if {$bterm eq ""} {
+        set bterm [odb::dbBTerm_create $net_object $net]
+    }
+    $bterm setSigType [$net_object getSigType]
+    $bterm setIoType INOUT
+    foreach wire [$net_object getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top} continue
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $top [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $pin setPlacementStatus FIRM
         }
     }
 }

@@ -37,10 +37,24 @@ proc lane_bits {bus lanes lane} {
     return [lrange $all [expr {$lane * $share}] [expr {($lane + 1) * $share - 1}]]
 }
 
+# Lane l's header pins are centred on its band, lane 0 in the north, and stay in the
+# lane's half of the edge.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set memory_height [um [[$inst getBBox] dy]]
+        break
+    }
+}
+set band [expr {($height - 3 * $memory_height) / 2.0}]
+set band_centres [list [expr {$height - $memory_height - $band / 2}] [expr {$memory_height + $band / 2}]]
+
 proc lane_span {lanes lane} {
     set slice [expr {$::height / $lanes}]
     set top [expr {$::height - $lane * $slice}]
-    return [format "%.3f-%.3f" [expr {$top - $slice}] $top]
+    set centre [expr {$lanes == 2 ? [lindex $::band_centres $lane] : $::height / 2}]
+    set low [expr {max($top - $slice, $centre - $::header_pin_span / 2)}]
+    set high [expr {min($top, $centre + $::header_pin_span / 2)}]
+    return [format "%.3f-%.3f" $low $high]
 }
 
 set lanes [llength [bits hin_valid]]

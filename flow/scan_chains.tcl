@@ -35,16 +35,65 @@ foreach inst $flops {
 puts "synchroniser first stages: [join [lmap inst [dict keys $first_stages] { $inst getName }] {, }]"
 
 # CHAIN ORDER
-# Flops are ordered along a serpentine of horizontal strips, then cut into chains of
-# equal length, so that each chain covers one part of the block.
-proc by_band {insts strip} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [center $inst] x y
-        set band [expr {int($y / $strip)}]
-        lappend keyed [list [expr {$band * 1.0e5 + ($band % 2 ? -$x : $x)}] $inst]
+# No hop may cross a memory row, so flops are ordered zone by zone around the block: the
+# west strip, band 0 from west to east, the east strip, and band 1 from east to west.
+# Within a zone they follow a serpentine of columns one strip wide, and the ordered list
+# is then cut into chains of equal length. Only the three steps between zones run some
+# way along a strip.
+set memory_left 1e9
+set memory_right 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set memory_left [expr {min($memory_left, [um [$box xMin]])}]
+    set memory_right [expr {max($memory_right, [um [$box xMax]])}]
+}
+set die_height [um [[$block getDieArea] yMax]]
+set middle_row [expr {$die_height / 2}]
+
+proc zone_of {inst} {
+    lassign [center $inst] x y
+    if {$x < $::memory_left} {
+        return 0
     }
-    return [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+    if {$x > $::memory_right} {
+        return 2
+    }
+    return [expr {$y > $::middle_row ? 1 : 3}]
+}
+
+# Each zone starts from the end nearest to where the one before it stopped, so a zone that
+# holds none of the flops is skipped without a step across a row.
+proc by_zone {insts strip} {
+    set zones {}
+    foreach inst $insts {
+        dict lappend zones [zone_of $inst] $inst
+    }
+    set order {}
+    set at [list 0.0 $::die_height]
+    foreach zone {0 1 2 3} {
+        if {![dict exists $zones $zone]} continue
+        lassign $at last_x last_y
+        set eastward [expr {$zone == 2 || $last_x < ($::memory_left + $::memory_right) / 2}]
+        set first_up [expr {$last_y < $::middle_row}]
+        set first_column 1e9
+        foreach inst [dict get $zones $zone] {
+            set along [expr {$eastward ? [lindex [center $inst] 0] : -[lindex [center $inst] 0]}]
+            set first_column [expr {min($first_column, int(floor($along / $strip)))}]
+        }
+        set keyed {}
+        foreach inst [dict get $zones $zone] {
+            lassign [center $inst] x y
+            set along [expr {$eastward ? $x : -$x}]
+            set column [expr {int(floor($along / $strip)) - $first_column}]
+            set upward [expr {($column % 2 == 0) == $first_up}]
+            lappend keyed [list [expr {$column * 1.0e4 + ($upward ? $y : -$y)}] $inst]
+        }
+        set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+        lappend order {*}$sorted
+        set at [center [lindex $sorted end]]
+    }
+    return $order
 }
 
 # A chain must not end on a first stage: the last flop that is none moves to the end.
@@ -68,13 +117,13 @@ foreach inst $flops {
 }
 
 set chains {}
-set core_order [by_band $core_flops $scan_strip]
+set core_order [by_zone $core_flops $scan_strip]
 set core_chains [expr {$scan_chains - 1}]
 set length [expr {int(ceil(double([llength $core_order]) / $core_chains))}]
 set chain 0
 for {set index 0} {$chain < $scan_chains} {incr chain} {
     if {$chain == $scan_fabric_chain} {
-        dict set chains $chain [settle_end [by_band $fabric_flops $scan_strip]]
+        dict set chains $chain [settle_end [by_zone $fabric_flops $scan_strip]]
         continue
     }
     dict set chains $chain [settle_end [lrange $core_order $index [expr {$index + $length - 1}]]]

@@ -22,28 +22,31 @@ set row_orient {
 }
 
 # PINS
-set pin_hor_layers M4
+set pin_hor_layers {M4 M6}
+set header_pin_span 44.0
 set pin_ver_layers M5
 set clock_pin_layer M7
 
 # POWER GRID
-set supply_volts 0.63
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
-set m7_strap {width 0.544 spacing 0.544 pitch 5.4 offset 2.0}
-set m8_strap {width 2.0 spacing 0.5 pitch 5.0 offset 1.0}
-set m9_strap {width 2.0 spacing 0.5 pitch 5.0 offset 1.0}
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
+set m9_strap {width 8.0 spacing 1.0 pitch 18.0 offset 1.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
-set m8_resistance 8.4e-3
-set m9_resistance 8.9e-3
 
 # IR ESTIMATE
+# Sign-off reads the drop at the typical corner, whose supply is 0.70 V.
 set power_total_mw 250.0
 set power_memory_mw 2.5
 set source_pitch 50.0
-set source_size 20.0
+set ir_supply_volts 0.70
+set ir_ohms {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_L
@@ -61,7 +64,39 @@ set scan_enable_fanout 24
 # PLACEMENT
 set place_density 0.72
 set place_seed 1
+set place_routability {}
 set signal_layers M1-M7
 set route_min_layer M2
 set route_max_layer M7
 set port_buffer BUFx2_ASAP7_75t_L
+set port_region_margin 2.0
+set port_region_density 0.5
+set delay_column_density 0.8
+set delay_column_inset 4.0
+set candidate_width 10.0
+set candidate_density 0.6
+set candidate_reserve 8.0
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_root_offset 4.0
+set clock_cluster_size 24
+set clock_cluster_diameter 20.0
+set clock_max_skew 30
+set memory_branch_cell BUFx12f_ASAP7_75t_L
+set memory_branch_groups 4
+set memory_early_offset 100.0
+set memory_branch_delay 30.0
+set memory_branch_reach 60.0
+set clock_pin_access 2.0
+
+# REPAIR BEHIND THE TREE
+set dont_use_after_tree [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
+set setup_margin 5
+set hold_margin 5
+set hold_buffer_percent 7
+
+# ROUTING AND FILL
+set route_time_limit 3600
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

@@ -1,0 +1,112 @@
+source flow/common.tcl
+load_stage
+set ::clock_tree_built 1
+
+set block [ord::get_db_block]
+set failures 0
+
+proc judge {ok text} {
+    puts "[expr {$ok ? "pass" : "FAIL"}]  $text"
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+# PENDING ROWS
+# A slack or routing miss may stand while signoff/pending lists it under a key of this
+# design, such as emap:slack:setup/func/SS or emap:routing:*.
+set pending {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(emap[\w-]*:(slack|routing)\S*)} $line -> key group]} {
+            dict set pending $group 1
+        }
+    }
+    close $channel
+}
+
+# CONSTRAINTS
+# Every object that the constraints name must exist, so the SDC is read with its warnings
+# kept, and any that finds nothing fails the check.
+set sdc_log $reports/ci_check.sdc.log
+sta::redirect_file_begin $sdc_log
+read_constraints
+sta::redirect_file_end
+set channel [open $sdc_log r]
+set unmatched [regexp -all -line {not found} [read $channel]]
+close $channel
+judge [expr {$unmatched == 0}] "$unmatched constraints that match nothing"
+set_propagated_clock [all_clocks]
+
+check_setup -unconstrained_endpoints > $reports/ci_check.setup.txt
+set channel [open $reports/ci_check.setup.txt r]
+set unconstrained 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} [read $channel] -> unconstrained
+close $channel
+judge [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+
+# MACROS
+set die [$block getDieArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    set on_grid [expr {$grid == 0 || ([$box xMin] % $grid == 0 && [$box yMin] % $grid == 0)}]
+    set overlap 0
+    foreach other $macros {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            set overlap 1
+        }
+    }
+    lappend macros $box
+    judge [expr {$inside && $on_grid && !$overlap && [$inst isFixed]}] "macro [$inst getName] inside the die, on the grid, fixed and alone"
+}
+
+# SUPPLIES
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose
+        }
+    }
+}
+judge [expr {$loose == 0}] "$loose supply pins on no net"
+foreach net {VDD VSS} {
+    judge [expr {![catch {check_power_grid -net $net}]}] "$net passes the grid check"
+}
+
+# ROUTING
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+judge [expr {$unrouted == 0}] "$unrouted unrouted nets"
+
+set markers 0
+if {[file exists $reports/detail_route.drc.rpt]} {
+    set channel [open $reports/detail_route.drc.rpt r]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+judge [expr {$markers == 0 || [dict exists $pending routing]}] "$markers router markers[expr {$markers && [dict exists $pending routing] ? ", listed as pending" : ""}]"
+
+# SLACK
+estimate_parasitics -global_routing
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set corner $::env(SIGNOFF_CORNER)
+foreach {check slack} [list setup $setup hold $hold] {
+    set listed [dict exists $pending slack]
+    judge [expr {$slack >= 0 || $listed}] [format "%s slack at %s %.1f ps%s" $check $corner $slack [expr {$slack < 0 && $listed ? ", listed as pending" : ""}]]
+}
+
+puts "[expr {$failures ? "CI FLOW FAIL" : "CI FLOW PASS"}]: $failures failed"
+exit [expr {$failures ? 1 : 0}]
