@@ -26,29 +26,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "clk_ahb", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "clk_ahb",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "emap_tb",
-    "files": ["model/emap_ref.sv", "tb/emap_tb.sv"],
+    "files": [
+      "model/emap_ref.sv",
+      "tb/emap_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=directed",
+      "+test=tables",
+      "+test=ordering",
+      "+test=saturate",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=ahb"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/emap_ref.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,
-    "sdc": ["constraints/emap_func.sdc", "constraints/emap_shift.sdc"]
+    "sdc": [
+      "constraints/emap_func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

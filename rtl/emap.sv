@@ -58,17 +58,21 @@ module emap #(
   );
 
   // TABLE CLEAR
-  logic       clear;
-  logic [7:0] clear_row;
-  logic       ready;
+  logic [LANES-1:0]   clear;
+  logic [LANES*8-1:0] clear_row;
+  logic               ready;
+  logic               counters_clear;
 
-  emap_init u_init (
+  emap_init #(
+    .LANES (LANES)
+  ) u_init (
     .clk            (clk_core),
     .reset          (core_reset),
     .clear          (clear),
     .clear_row      (clear_row),
     .core_ready     (ready),
-    .core_ready_pin (core_ready)
+    .core_ready_pin (core_ready),
+    .counters_clear (counters_clear)
   );
 
   // AHB SIDE
@@ -164,30 +168,35 @@ module emap #(
 
   // COMMAND QUEUE AND WRITER
   logic [LANES-1:0]     advance;
-  logic [LANES-1:0]     lane_pending;
+  logic [LANES-1:0]     lane_session;
+  logic [LANES-1:0]     lane_list;
   logic [LANES*2-1:0]   lane_kind;
   logic [LANES*11-1:0]  lane_index;
   logic [LANES*256-1:0] lane_data;
+  logic [LANES*128-1:0] lane_session_data;
   logic                 all_at_head;
 
   emap_cmd_queue #(
     .LANES (LANES)
   ) u_cmd_queue (
-    .clk          (clk_core),
-    .reset        (core_reset),
-    .push         (push),
-    .push_kind    (push_kind),
-    .push_index   (push_index),
-    .push_data    (staging_data),
-    .advance      (advance),
-    .lane_pending (lane_pending),
-    .lane_kind    (lane_kind),
-    .lane_index   (lane_index),
-    .lane_data    (lane_data),
-    .all_at_head  (all_at_head),
-    .full         (queue_full),
-    .depth        (queue_depth),
-    .lane_depth   (lane_depth)
+    .clk               (clk_core),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .push              (push),
+    .push_kind         (push_kind),
+    .push_index        (push_index),
+    .push_data         (staging_data),
+    .advance           (advance),
+    .lane_session      (lane_session),
+    .lane_list         (lane_list),
+    .lane_kind         (lane_kind),
+    .lane_index        (lane_index),
+    .lane_data         (lane_data),
+    .lane_session_data (lane_session_data),
+    .all_at_head       (all_at_head),
+    .full              (queue_full),
+    .depth             (queue_depth),
+    .lane_depth        (lane_depth)
   );
 
   logic [LANES-1:0]     slot_free;
@@ -196,11 +205,12 @@ module emap #(
   logic [LANES-1:0]     write_list;
   logic [LANES*11-1:0]  write_index;
   logic [LANES*256-1:0] write_data;
+  logic [LANES*128-1:0] write_session_data;
   logic                 locator_write;
   logic [3:0]           locator_entry;
   logic                 locator_valid;
   logic [63:0]          locator_prefix;
-  logic [6:0]           locator_length;
+  logic [63:0]          locator_mask;
   logic [6:0]           locator_function_offset;
   logic [15:0]          locator_function_code;
   logic [6:0]           locator_argument_offset;
@@ -210,10 +220,12 @@ module emap #(
   ) u_table_writer (
     .clk                     (clk_core),
     .reset                   (core_reset),
-    .lane_pending            (lane_pending),
+    .lane_session            (lane_session),
+    .lane_list               (lane_list),
     .lane_kind               (lane_kind),
     .lane_index              (lane_index),
     .lane_data               (lane_data),
+    .lane_session_data       (lane_session_data),
     .all_at_head             (all_at_head),
     .advance                 (advance),
     .slot_free               (slot_free),
@@ -222,11 +234,12 @@ module emap #(
     .write_list              (write_list),
     .write_index             (write_index),
     .write_data              (write_data),
+    .write_session_data      (write_session_data),
     .locator_write           (locator_write),
     .locator_entry           (locator_entry),
     .locator_valid           (locator_valid),
     .locator_prefix          (locator_prefix),
-    .locator_length          (locator_length),
+    .locator_mask            (locator_mask),
     .locator_function_offset (locator_function_offset),
     .locator_function_code   (locator_function_code),
     .locator_argument_offset (locator_argument_offset)
@@ -235,7 +248,7 @@ module emap #(
   // LOCATOR TABLE
   logic [15:0]   loc_valid;
   logic [1023:0] loc_prefix;
-  logic [111:0]  loc_length;
+  logic [1023:0] loc_mask;
   logic [111:0]  loc_function_offset;
   logic [255:0]  loc_function_code;
   logic [111:0]  loc_argument_offset;
@@ -247,13 +260,13 @@ module emap #(
     .write_entry           (locator_entry),
     .write_valid           (locator_valid),
     .write_prefix          (locator_prefix),
-    .write_length          (locator_length),
+    .write_mask            (locator_mask),
     .write_function_offset (locator_function_offset),
     .write_function_code   (locator_function_code),
     .write_argument_offset (locator_argument_offset),
     .loc_valid             (loc_valid),
     .loc_prefix            (loc_prefix),
-    .loc_length            (loc_length),
+    .loc_mask              (loc_mask),
     .loc_function_offset   (loc_function_offset),
     .loc_function_code     (loc_function_code),
     .loc_argument_offset   (loc_argument_offset)
@@ -269,6 +282,7 @@ module emap #(
   ) u_counters (
     .clk           (clk_core),
     .reset         (core_reset),
+    .clear         (counters_clear),
     .count_hit     (count_hit),
     .count_miss    (count_miss),
     .count_locator (count_locator),
@@ -290,7 +304,7 @@ module emap #(
       .out_cmd             (hout_cmd[lane*32 +: 32]),
       .loc_valid           (loc_valid),
       .loc_prefix          (loc_prefix),
-      .loc_length          (loc_length),
+      .loc_mask            (loc_mask),
       .loc_function_offset (loc_function_offset),
       .loc_function_code   (loc_function_code),
       .loc_argument_offset (loc_argument_offset),
@@ -303,8 +317,9 @@ module emap #(
       .write_list          (write_list[lane]),
       .write_index         (write_index[lane*11 +: 11]),
       .write_data          (write_data[lane*256 +: 256]),
-      .clear               (clear),
-      .clear_row           (clear_row)
+      .write_session_data  (write_session_data[lane*128 +: 128]),
+      .clear               (clear[lane]),
+      .clear_row           (clear_row[lane*8 +: 8])
     );
   end
 

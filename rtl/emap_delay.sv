@@ -1,6 +1,6 @@
 // Pipeline banks that carry the header vector and its side data to the rewrite.
 module emap_delay #(
-  parameter int HEADER_WIDTH  = 13,
+  parameter int HEADER_WIDTH  = 17,
   parameter int OUTCOME_WIDTH = 13,
   parameter int SESSION_WIDTH = 11
 ) (

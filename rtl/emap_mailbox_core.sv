@@ -51,28 +51,28 @@ module emap_mailbox_core (
 
   // HANDSHAKE
   // A request is taken, decided in the next cycle and answered once the
-  // counter snapshot has settled, which is two cycles after the decision or a
-  // few more while a counter carry is waiting. It is not taken again while
+  // counter snapshot has settled, which is three cycles after the decision or
+  // a few more while a counter carry is waiting. It is not taken again while
   // any step is in progress.
   logic       take;
-  logic [2:0] step;
+  logic [3:0] step;
   logic       waiting;
   logic       settled;
   logic       decide;
   logic       respond;
 
-  assign take = request && !acknowledge && (step == 3'd0) && !waiting;
+  assign take = request && !acknowledge && (step == 4'd0) && !waiting;
   assign decide = step[0];
-  assign settled = step[2] || waiting;
+  assign settled = step[3] || waiting;
   assign respond = settled && (!command_counter || counter_exact);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      step <= 3'd0;
+      step <= 4'd0;
       waiting <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      step <= {step[1:0], take};
+      step <= {step[2:0], take};
       waiting <= settled && !respond;
       if (respond) begin
         acknowledge <= 1'b1;

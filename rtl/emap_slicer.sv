@@ -1,15 +1,18 @@
 // Stage 2: routing header checks and active SID select.
 module emap_slicer (
-  input  logic         clk,
-  input  logic         scan_en,
-  input  logic         valid_1,
-  input  logic [639:0] vector_1,
-  output logic [127:0] active_sid_2,
-  output logic         exception_2,     // a header check failed
-  output logic         has_slot_2,      // SID[SL] holds the active SID
-  output logic         room_2,          // the SRH can take one more SID
-  output logic         strip_ok_2,      // no SRH, or SL = 0
-  output logic [8:0]   strip_length_2   // outer headers in 8-byte units
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             valid_1,
+  input  logic [639:0]     vector_1,
+  output logic [127:0]     active_sid_2,
+  output logic [3:0][63:0] prefix_sid_2,     // copies of bits 127:64, one for every four locators
+  output logic             exception_2,      // a header check failed
+  output logic             has_slot_2,       // SID[SL] holds the active SID
+  output logic             room_2,           // the SRH can take one more SID
+  output logic             strip_ok_2,       // no SRH, or SL = 0
+  output logic [8:0]       strip_length_2,   // outer headers in 8-byte units
+  output logic [2:0]       left_2,           // SL is 0, 1 or 2, one-hot
+  output logic             last_one_2        // LE = 1
 );
 
   // HEADER FIELDS
@@ -59,18 +62,22 @@ module emap_slicer (
   assign strip_length = routing_header ? {1'b0, header_length} + 9'd6 : 9'd5;
 
   // ACTIVE SID
+  // SID[SL] is in the list when SL is at most 2 and at most LE.
+  logic         take_0;
+  logic         take_1;
+  logic         take_2;
+  logic         take_destination;
   logic [127:0] active_sid;
 
-  always_comb begin
-    active_sid = destination;
-    if (routing_header & in_list) begin
-      case (segments_left[1:0])
-        2'd0:    active_sid = sid_0;
-        2'd1:    active_sid = sid_1;
-        default: active_sid = sid_2;
-      endcase
-    end
-  end
+  assign take_0 = routing_header & (segments_left == 8'd0);
+  assign take_1 = routing_header & (segments_left == 8'd1) & (last_entry != 8'd0);
+  assign take_2 = routing_header & (segments_left == 8'd2) & (last_entry[7:1] != 7'd0);
+  assign take_destination = ~(take_0 | take_1 | take_2);
+
+  assign active_sid = ({128{take_0}} & sid_0)
+                    | ({128{take_1}} & sid_1)
+                    | ({128{take_2}} & sid_2)
+                    | ({128{take_destination}} & destination);
 
   // STAGE 2 REGISTER
   logic stage_clk;
@@ -84,11 +91,14 @@ module emap_slicer (
 
   always_ff @(posedge stage_clk) begin
     active_sid_2 <= active_sid;
+    prefix_sid_2 <= {4{active_sid[127:64]}};
     exception_2 <= exception;
     has_slot_2 <= routing_header & in_list;
     room_2 <= room;
     strip_ok_2 <= strip_ok;
     strip_length_2 <= strip_length;
+    left_2 <= {segments_left == 8'd2, segments_left == 8'd1, segments_left == 8'd0};
+    last_one_2 <= last_entry == 8'd1;
   end
 
 endmodule

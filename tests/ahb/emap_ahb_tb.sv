@@ -93,12 +93,21 @@ module emap_ahb_tb #(
     end
   endtask
 
+  // CORE CYCLES
+  int core_cycle = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
   // LANE OUTPUT RECORDS
   // The stub lane reports each table write and each locator report as one
   // output cycle. The record arrays always have two rows, because the
   // simulator mishandles an array of one queue.
   logic [31:0]  record_cmd  [2][$];
   logic [255:0] record_data [2][$];
+  int           record_cycle [2][$];
+  int           last_record_cycle;
   int           records_before_ready = 0;
 
   always @(negedge clk_core) begin
@@ -106,6 +115,7 @@ module emap_ahb_tb #(
       if (hout_valid[lane]) begin
         record_cmd[lane].push_back(hout_cmd[lane*32 +: 32]);
         record_data[lane].push_back(hout_data[lane*640 +: 256]);
+        record_cycle[lane].push_back(core_cycle);
       end
     end
   end
@@ -124,6 +134,7 @@ module emap_ahb_tb #(
       logic [255:0] seen_data;
       seen_cmd = record_cmd[lane].pop_front();
       seen_data = record_data[lane].pop_front();
+      last_record_cycle = record_cycle[lane].pop_front();
       check(seen_cmd === cmd, $sformatf("%s: lane %0d cmd %h, expected %h", message, lane, seen_cmd, cmd));
       check(!check_data || (seen_data === data), $sformatf("%s: lane %0d data %h, expected %h", message, lane, seen_data, data));
     end
@@ -298,12 +309,8 @@ module emap_ahb_tb #(
   logic [255:0] session_row;
   logic         error;
   int           ready_cycles;
-  int           core_cycle = 0;
   int           release_cycle;
-
-  always @(posedge clk_core) begin
-    core_cycle++;
-  end
+  int           mask_lengths [7] = '{0, 1, 44, 63, 64, 65, 127};
   int           early_records;
 
   initial begin
@@ -409,18 +416,37 @@ module emap_ahb_tb #(
     // Locator commit, read back through a probe header.
     staging = '0;
     staging[63:0] = 64'hfc00_1234_5678_9abc;
-    staging[95:64] = {1'b1, 8'd0, 7'd72, 1'b0, 7'd48, 1'b0, 7'd64};
+    staging[95:64] = {1'b1, 8'd0, 7'd72, 1'b0, 7'd48, 1'b0, 7'd44};
     staging[127:96] = {16'hffff, 16'hbeef};
     write_staging(staging);
     commit(2'd2, 12'hFF3, 1'b0, "locator commit");
     repeat (4) @(negedge clk_core);
     send_events(1, probe_header(4'd3), LANE_0);
     expect_record(0, {2'b11, 13'd0, 1'b1, 12'd0, 4'd3},
-                  {144'd0, 16'hbeef, 7'd72, 7'd48, 7'd64, 64'hfc00_1234_5678_9abc}, "locator entry 3");
+                  {98'd0, 16'hbeef, 7'd72, 7'd48, 64'hffff_ffff_fff0_0000, 64'hfc00_1234_5678_9abc}, "locator entry 3");
     send_events(1, probe_header(4'd4), LANE_0);
     expect_record(0, {2'b11, 13'd0, 1'b0, 12'd0, 4'd4}, 256'd0, "locator entry 4 stays invalid", 1'b0);
+
+    // The table keeps a mask decoded from the length, and lengths past 64
+    // compare the whole prefix.
+    foreach (mask_lengths[k]) begin
+      logic [63:0] mask;
+      mask = '0;
+      for (int position = 0; position < 64 && position < mask_lengths[k]; position++) begin
+        mask[63 - position] = 1'b1;
+      end
+      staging[70:64] = 7'(mask_lengths[k]);
+      write_staging(staging);
+      commit(2'd2, 12'h00A, 1'b0, "locator commit of a prefix length");
+      repeat (4) @(negedge clk_core);
+      send_events(1, probe_header(4'd10), LANE_0);
+      expect_record(0, {2'b11, 13'd0, 1'b1, 12'd0, 4'd10},
+                    {98'd0, 16'hbeef, 7'd72, 7'd48, mask, 64'hfc00_1234_5678_9abc},
+                    $sformatf("mask of prefix length %0d", mask_lengths[k]));
+    end
     record_cmd[0].delete();
     record_data[0].delete();
+    record_cycle[0].delete();
 
     // A session write queued behind a locator write waits three cycles, and
     // the locator write waits for the session write ahead of it.
@@ -474,9 +500,15 @@ module emap_ahb_tb #(
     clear_sticky();
     repeat (20) @(negedge clk_core);
     expect_no_records("saturated lanes");
+    // A lane that leaves saturation applies its waiting commands in the
+    // first free slots, one a cycle.
     saturate(LANE_1);
     for (int command = 0; command < 4; command++) begin
+      int previous_cycle;
+      previous_cycle = last_record_cycle;
       expect_record(0, {2'b01, 19'd0, 11'h010 + 11'(command)}, session_row, "lane 0 drains alone");
+      check((command == 0) || (last_record_cycle == previous_cycle + 1),
+            $sformatf("session write %0d of lane 0 came %0d cycles after the one before", command, last_record_cycle - previous_cycle));
     end
     wait_ahb(2);
     expect_read(ADDRESS_QUEUE, (LANES > 1) ? 32'h404 : 32'h000, "lane 1 still has four to apply");
@@ -527,6 +559,7 @@ module emap_ahb_tb #(
       if ((record_cmd[lane].size() != 0) && (record_cmd[lane][0] == {2'b01, 19'd0, 11'h077})) begin
         void'(record_cmd[lane].pop_front());
         void'(record_data[lane].pop_front());
+        void'(record_cycle[lane].pop_front());
       end
     end
     expect_read(ADDRESS_STATUS, STATUS_READY | STATUS_RELOAD | STATUS_NOT_READY, "status after the core reset");
@@ -536,6 +569,7 @@ module emap_ahb_tb #(
     expect_record(0, {2'b11, 13'd0, 1'b0, 12'd0, 4'd3}, 256'd0, "locator entry 3 cleared by the core reset", 1'b0);
     record_cmd[0].delete();
     record_data[0].delete();
+    record_cycle[0].delete();
     expect_no_records("core reset drops the commit");
 
     // Fabric reset while a session commit waits on the core. The first access
@@ -581,6 +615,23 @@ module emap_ahb_tb #(
     for (int lane = 0; lane < LANES; lane++) begin
       expect_record(lane, {2'b01, 19'd0, 11'h002}, staging, "commit after an idle fabric reset");
     end
+
+    // A core reset of a single cycle, while a lane holds a command that it
+    // cannot apply. The command is lost, and the clear still writes zeros.
+    commit(2'd3, 12'd0, 1'b0, "target 3 before the short core reset");
+    saturate(ALL_LANES);
+    commit(2'd0, 12'h003, 1'b0, "session commit held by a saturated lane");
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    saturate(NO_LANES);
+    repeat (4) @(negedge clk_core);
+    check(!core_ready, "core_ready stayed high through the short core reset");
+    wait_core_ready();
+    expect_no_records("short core reset");
+    clear_sticky();
+    expect_read(ADDRESS_STATUS, STATUS_READY | STATUS_RELOAD, "status after the short core reset");
 
     repeat (20) @(negedge clk_core);
     expect_no_records("end of test");

@@ -10,7 +10,7 @@ module emap_lane (
   output logic [31:0]   out_cmd,
   input  logic [15:0]   loc_valid,
   input  logic [1023:0] loc_prefix,
-  input  logic [111:0]  loc_length,
+  input  logic [1023:0] loc_mask,
   input  logic [111:0]  loc_function_offset,
   input  logic [255:0]  loc_function_code,
   input  logic [111:0]  loc_argument_offset,
@@ -23,6 +23,7 @@ module emap_lane (
   input  logic          write_list,
   input  logic [10:0]   write_index,
   input  logic [255:0]  write_data,
+  input  logic [127:0]  write_session_data,
   input  logic          clear,
   input  logic [7:0]    clear_row
 );
@@ -31,16 +32,20 @@ module emap_lane (
   // the locator, and bit 7 with bits 11:8 asks for a report of one locator
   // entry. Any valid header takes the write slot. The list holding register
   // stays busy for three cycles after each list write. A table write in the
-  // three cycles after the locator table changes is reported as a violation.
+  // three cycles after the locator table changes is reported as a violation,
+  // and so is write data other than zero while the tables are cleared.
   logic [3:0] entry;
   logic [1:0] hold_count;
   logic       violation;
-  logic [1631:0] table_now;
-  logic [1631:0] table_before;
+  logic       dirty_clear;
+  logic [2287:0] table_now;
+  logic [2287:0] table_before;
   logic          table_changed;
   logic [1:0]    block_count;
 
-  assign table_now = {loc_valid, loc_prefix, loc_length, loc_function_offset, loc_function_code, loc_argument_offset};
+  // The function code follows the rest of the entry one cycle later, by
+  // design, so only the rest marks the change.
+  assign table_now = {loc_valid, loc_prefix, loc_mask, loc_function_offset, loc_argument_offset};
   assign table_changed = table_now != table_before;
 
   always_ff @(posedge clk) begin
@@ -57,7 +62,9 @@ module emap_lane (
   assign entry = in_data[11:8];
   assign slot_free = !in_valid;
   assign list_hold_free = hold_count == 2'd0;
-  assign violation = ((write_session || write_list) && !slot_free)
+  assign dirty_clear = clear && ((write_data != '0) || (write_session_data != '0));
+  assign violation = dirty_clear
+                   || ((write_session || write_list) && !slot_free)
                    || (write_list && !list_hold_free)
                    || (write_session && write_list)
                    || ((write_session || write_list) && (table_changed || (block_count != 2'd0)));
@@ -78,7 +85,7 @@ module emap_lane (
       count_hit <= 1'b0;
       count_miss <= 1'b0;
     end else begin
-      out_valid <= write_session || write_list || (in_valid && in_data[7]);
+      out_valid <= write_session || write_list || dirty_clear || (in_valid && in_data[7]);
       count_hit <= in_valid && in_data[0];
       count_miss <= in_valid && in_data[1];
     end
@@ -91,14 +98,14 @@ module emap_lane (
       out_data <= '0;
     end else if (write_session || write_list) begin
       out_cmd <= {write_list, write_session, 19'd0, write_index};
-      out_data <= {384'd0, write_data};
+      out_data <= {384'd0, write_data[255:128], write_session ? write_session_data : write_data[127:0]};
     end else if (in_valid && in_data[7]) begin
       out_cmd <= {2'b11, 13'd0, loc_valid[entry], 12'd0, entry};
-      out_data <= {539'd0,
+      out_data <= {482'd0,
                    loc_function_code[entry*16 +: 16],
                    loc_argument_offset[entry*7 +: 7],
                    loc_function_offset[entry*7 +: 7],
-                   loc_length[entry*7 +: 7],
+                   loc_mask[entry*64 +: 64],
                    loc_prefix[entry*64 +: 64]};
     end
   end

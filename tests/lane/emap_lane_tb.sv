@@ -15,6 +15,7 @@ module emap_lane_tb;
   logic [31:0]   out_cmd;
   logic [15:0]   loc_valid;
   logic [1023:0] loc_prefix;
+  logic [1023:0] loc_mask;
   logic [111:0]  loc_length;
   logic [111:0]  loc_function_offset;
   logic [255:0]  loc_function_code;
@@ -28,8 +29,11 @@ module emap_lane_tb;
   logic          write_list;
   logic [10:0]   write_index;
   logic [255:0]  write_data;
+  logic [127:0]  write_session_data;
   logic          clear;
   logic [7:0]    clear_row;
+
+  assign write_session_data = write_data[127:0];
 
   emap_lane dut (.*);
 
@@ -86,6 +90,20 @@ module emap_lane_tb;
     return sid;
   endfunction
 
+  // LOCATOR TABLE AS EACH HEADER SEES IT
+  // Stage 3 reads the entry fields two edges after a header is taken, and
+  // stage 4 reads the function code one edge later.
+  typedef struct {
+    logic [15:0]   valid;
+    logic [1023:0] prefix;
+    logic [111:0]  length;
+    logic [111:0]  function_offset;
+    logic [255:0]  function_code;
+    logic [111:0]  argument_offset;
+  } locators_t;
+
+  locators_t seen_locators [int];
+
   // REFERENCE MODEL
   typedef struct {
     logic [639:0] data;
@@ -94,7 +112,7 @@ module emap_lane_tb;
     logic [3:0]   locator;
   } result_t;
 
-  function automatic result_t reference(input logic [639:0] header);
+  function automatic result_t reference(input logic [639:0] header, input locators_t table_view);
     result_t      result;
     logic [127:0] sid [0:2];
     logic [127:0] destination;
@@ -163,14 +181,14 @@ module emap_lane_tb;
     locator = -1;
     for (int e = 15; e >= 0; e--) begin
       logic same;
-      if (!loc_valid[e])
+      if (!table_view.valid[e])
         continue;
-      length = loc_length[e*7 +: 7];
+      length = table_view.length[e*7 +: 7];
       if (length > 64)
         length = 64;
       same = 1'b1;
       for (int position = 0; position < length; position++)
-        if (sid_position(active, position) != loc_prefix[e*64 + 63 - position])
+        if (sid_position(active, position) != table_view.prefix[e*64 + 63 - position])
           same = 1'b0;
       if (same)
         locator = e;
@@ -178,13 +196,13 @@ module emap_lane_tb;
     if (locator < 0)
       return result;
 
-    function_field = 16'(sid_field(active, loc_function_offset[locator*7 +: 7], 16));
-    if (function_field != loc_function_code[locator*16 +: 16]) begin
+    function_field = 16'(sid_field(active, table_view.function_offset[locator*7 +: 7], 16));
+    if (function_field != table_view.function_code[locator*16 +: 16]) begin
       result.command = {3'd1, 4'(locator), 25'd0};
       return result;
     end
 
-    argument = sid_field(active, loc_argument_offset[locator*7 +: 7], 40);
+    argument = sid_field(active, table_view.argument_offset[locator*7 +: 7], 40);
     qos = argument[39:33];
     key = {4'(locator), argument[39:33], 1'b0, argument[31:0]};
     hash[0] = table_hash(key, 0);
@@ -272,19 +290,33 @@ module emap_lane_tb;
 
     if (rst) begin
       taken_header.delete();
+      seen_locators.delete();
       expected.delete();
       expected_edge.delete();
       event_kind.delete();
     end
     else if (taken_header.exists(edge_count - 5)) begin
       result_t result;
-      result = reference(taken_header[edge_count - 5]);
+      result = reference(taken_header[edge_count - 5], seen_locators[edge_count - 5]);
+      seen_locators.delete(edge_count - 5);
       expected.push_back(result);
       expected_edge.push_back(edge_count - 5);
       event_kind[edge_count + 2] = result.count;
       event_locator[edge_count + 2] = result.locator;
       taken_header.delete(edge_count - 5);
     end
+
+    if (!rst && taken_header.exists(edge_count - 2)) begin
+      locators_t view;
+      view.valid = loc_valid;
+      view.prefix = loc_prefix;
+      view.length = loc_length;
+      view.function_offset = loc_function_offset;
+      view.argument_offset = loc_argument_offset;
+      seen_locators[edge_count - 2] = view;
+    end
+    if (!rst && taken_header.exists(edge_count - 3))
+      seen_locators[edge_count - 3].function_code = loc_function_code;
 
     if (clear) begin
       for (int memory = 0; memory < 8; memory++)
@@ -358,6 +390,8 @@ module emap_lane_tb;
     loc_valid[e] = valid;
     loc_prefix[e*64 +: 64] = prefix;
     loc_length[e*7 +: 7] = 7'(length);
+    for (int bit_index = 0; bit_index < 64; bit_index++)
+      loc_mask[e*64 + bit_index] = length > 63 - bit_index;
     loc_function_offset[e*7 +: 7] = 7'(function_offset);
     loc_function_code[e*16 +: 16] = code;
     loc_argument_offset[e*7 +: 7] = 7'(argument_offset);
@@ -368,6 +402,19 @@ module emap_lane_tb;
 
   logic [127:0] session_sid [0:SESSIONS-1];
   int           session_locator [0:SESSIONS-1];
+
+  // An S1 for a list: zero, one half zero, or random.
+  function automatic logic [127:0] random_second(input int choice);
+    logic [127:0] sid;
+    sid = random_sid();
+    case (choice % 4)
+      0: sid = '0;
+      1: sid[127:64] = '0;
+      2: sid[63:0] = '0;
+      default: ;
+    endcase
+    return sid;
+  endfunction
 
   function automatic logic [127:0] random_sid();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -552,7 +599,7 @@ module emap_lane_tb;
       int           list;
       logic [127:0] s1;
       list = $urandom_range(511);
-      s1 = $urandom_range(2) == 0 ? '0 : random_sid();
+      s1 = random_second($urandom_range(5));
       if (slot_free && list_hold_free) begin
         write_list = 1'b1;
         write_index = 11'(list);
@@ -581,8 +628,10 @@ module emap_lane_tb;
   endtask
 
   // TEST
-  int seed;
-  int cycles;
+  int          seed;
+  int          cycles;
+  logic        code_pending = 1'b0;
+  logic [15:0] pending_code;
 
   initial begin
     if ($value$plusargs("seed=%d", seed))
@@ -603,6 +652,7 @@ module emap_lane_tb;
     loc_valid = '0;
     loc_prefix = '0;
     loc_length = '0;
+    loc_mask = '0;
     loc_function_offset = '0;
     loc_function_code = '0;
     loc_argument_offset = '0;
@@ -656,7 +706,7 @@ module emap_lane_tb;
       session_sid[s] = make_sid(e);
       list = (s * 37 + 5) % 512;
       terminate = (s % 4) == 3;
-      s1 = (s % 3) == 0 ? '0 : random_sid();
+      s1 = random_second(s % 5);
       insert_session(key_of(session_sid[s], e), list, terminate, (s % 8 == 1) ? 2 : 1);
       write_list_entry(list, random_sid(), s1);
     end
@@ -672,15 +722,28 @@ module emap_lane_tb;
     idle_cycle();
     repeat (14) idle_cycle();
 
-    // Random traffic with table writes in free slots.
+    // Random traffic with table writes in free slots. Locator 1 changes now
+    // and then under traffic, with its function code written one edge after
+    // the other fields, as the locator table does.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       write_session = 1'b0;
       write_list = 1'b0;
+      if (code_pending) begin
+        loc_function_code[1*16 +: 16] = pending_code;
+        code_pending = 1'b0;
+      end
       in_valid = $urandom_range(9) != 0;
       in_data = random_header();
       if ($urandom_range(3) == 0)
         random_write();
+      if (cycle % 500 == 250 || cycle % 500 == 290) begin
+        logic changed;
+        changed = cycle % 500 == 250;
+        loc_argument_offset[1*7 +: 7] = changed ? 7'd60 : 7'd64;
+        pending_code = changed ? 16'h0003 : 16'h0001;
+        code_pending = 1'b1;
+      end
       if (cycle == cycles / 2) begin
         // The catch-all locator takes every SID that nothing else matched.
         in_valid = 1'b0;
@@ -691,7 +754,10 @@ module emap_lane_tb;
     end
     idle_cycle();
 
-    // Reset in mid-traffic loses the headers in flight.
+    // Reset in mid-traffic loses the headers in flight. A list write just
+    // before it leaves data in the list holding register.
+    write_list_entry(7, random_sid(), random_sid());
+    repeat (4) idle_cycle();
     repeat (20) begin
       @(negedge clk);
       in_valid = 1'b1;
@@ -712,6 +778,22 @@ module emap_lane_tb;
 
     // Header in the first cycle after reset.
     send(make_header(session_sid[0], shapes[1]));
+    repeat (14) idle_cycle();
+
+    // The clear after a reset of one cycle writes zeros into the lists too,
+    // though the holding register had data when the reset came. Sessions
+    // written after it find empty lists.
+    write_data = '0;
+    for (int row = 0; row < 256; row++) begin
+      @(negedge clk);
+      clear = 1'b1;
+      clear_row = 8'(row);
+    end
+    idle_cycle();
+    for (int s = 0; s < 6; s++) begin
+      insert_session(key_of(session_sid[s], session_locator[s]), 7, 1'b0, 1);
+      send(make_header(session_sid[s], shapes[0]));
+    end
     repeat (14) idle_cycle();
 
     if (expected.size() != 0) begin

@@ -10,7 +10,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   "$root"/rtl/emap_extract.sv "$root"/rtl/emap_hash.sv "$root"/rtl/emap_session_lookup.sv \
   "$root"/rtl/emap_list_read.sv "$root"/rtl/emap_rewrite.sv "$root"/rtl/emap_delay.sv \
   "$root"/rtl/emap_sram.sv "$root"/rtl/emap_clock_gate.sv \
-  "$root"/tests/lane/emap_lane_tb.sv > "$work/build.log" 2>&1
+  "$root"/tests/lane/emap_lane_tb.sv > "$work/build.log" 2>&1 \
+  || { grep -m 20 Error "$work/build.log"; exit 1; }
 for seed in ${*:-1}; do
   "$work/obj/emap_lane_tb" +seed="$seed" | tee "$work/seed_$seed.log" | grep -E "LANE|classes|headers|ERROR" | head -20
   grep -q "LANE PASS" "$work/seed_$seed.log"
