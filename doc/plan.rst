@@ -41,34 +41,47 @@ counters, the command queue and the AHB side are shared.
      - SRH checks, active SID select
    * - 3
      - ``emap_locator_match``
-     - 16 masked prefix compares, lowest match wins, entry fields registered
+     - 16 masked prefix compares against masks kept in the table, lowest
+       match wins, offsets and a one-hot entry registered
    * - 4
      - ``emap_extract``
-     - Function field and 40-bit argument from any bit offset
+     - Function code selected, function field and 40-bit argument from any
+       bit offset by one-hot shift steps
    * - 5
      - ``emap_hash``
-     - Function compare, session key, two 9-bit hashes
+     - Function compare, session key, two 9-bit hashes as balanced XOR
+       trees, read enables registered for each memory
    * - 6
      - ``emap_session_lookup``
      - Address, or a claimed write, at the eight session memories
    * - 7
      - ``emap_session_lookup``
-     - Selected half row of each memory registered
+     - Whole row of each memory registered beside it
    * - 8
      - ``emap_session_lookup``
-     - Eight key compares, hit select, list index, terminate flag
+     - Half select and key compare beside each memory, result registered for
+       each pair of memories
    * - 9
      - ``emap_list_read``
-     - Address, or the claimed list write, at the list memories
+     - The four pairs ranked, address or the claimed list write at the list
+       memories
    * - 10
      - ``emap_list_read``
-     - Both SIDs and the all-zero test of S1 registered
+     - Both SIDs and the zero tests of the halves of S1 registered
    * - 11
      - ``emap_rewrite``
      - DA, segment insert, SRH fields, command
    * - 12
      - ``emap_lane``
      - Output registers
+
+Stages 7 and 8 keep the lookup beside each memory, because the eight memories
+of a lane span a 166 um row and a central compare missed the period by
+about 500 ps in the first placement. The locator table keeps a 64-bit mask for
+each entry, computed when the entry is written, so that no length decode sits
+in stage 3. The function code is written one cycle after the other fields of
+an entry, because stage 4 reads it one cycle later than stage 3 reads the
+rest, so every header still sees one whole entry.
 
 The vector rides along in ``emap_delay``, one bank a stage, each bank behind
 its own clock gate that the previous stage's valid bit enables. Data flops
