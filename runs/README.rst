@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run is at full size (two lanes, 24 memories) at SS for setup and at SS
+and FF for hold, with the long-life overlay, 5% OCV and the specification's
+uncertainty. Slack figures before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Routing
+     - Router DRC
+     - Cells
+     - Utilization
+   * - `r01 <r01_first_placement.rst>`_
+     - 199ea9e, c85648e
+     - Detailed placement
+     - -497.5
+     - -144,113
+     -
+     -
+     -
+     - 126,026
+     - 71.9%
+   * - `r02 <r02_lookup_restructure.rst>`_
+     - 51e5d5e, f8919ed
+     - Detailed placement
+     - -31.6
+     - -404
+     -
+     -
+     -
+     - 137,281
+     - 73.0%
+   * - `r03 <r03_first_route.rst>`_
+     - 51e5d5e, f8919ed
+     - Detailed routing, stopped
+     - -25.0 after the tree
+     - -245 after the tree
+     - +6.6 (FF)
+     - No overflow, 20% of the die over capacity
+     - 7,237, not converging
+     - 146,326
+     - 74.6%
