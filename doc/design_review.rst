@@ -36,7 +36,8 @@ on the revised plan. Bench runs are named by their ``+test`` argument.
      - Serious
      - Software relocates entries, writing the new place first. The lowest
        of two equal candidates wins
-     - Model fill test (tests/model), bench ``random`` (two equal hits)
+     - Model fill test (97.6 to 97.8% with relocation, 54.8 to 64.2%
+       without), bench ``directed`` (two equal hits)
    * - 4
      - The bare argument as key lets two locators collide, and U = 1 misses
      - Moderate
@@ -120,9 +121,12 @@ on the revised plan. Bench runs are named by their ``+test`` argument.
      - No final check applies the aging derates or the 60 ps clock
        transition
      - Serious
-     - An own sign-off script times the extracted design with OCV and aging
-       in both modes and corners, and checks clock nets against 60 ps
-     - Aged timing script (not yet run, needs the routed design)
+     - None needed in a script of our own. Both SDCs source the long-life
+       overlay, so the sign-off command's setup and hold in both modes and
+       corners carry OCV and aging, and its transition check holds clock
+       nets to the overlay's 60 ps
+     - Sign-off ``slack``, ``electrical`` and ``clocks`` in the whole run
+       (not yet run on a routed design)
    * - 18
      - A routing header of another type in front of the inner packet is
        stripped as if it were absent

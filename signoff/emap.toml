@@ -59,3 +59,53 @@ input_ns = [0.0, 0.285]
 output_ns = [0.0, 0.285]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous and enters a two-flop synchroniser in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in scan shift the synchroniser flops are chain members and the reset is held inactive by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mailbox_fabric.request"]
+reason = "mailbox request into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mailbox_core.acknowledge"]
+reason = "mailbox acknowledge into the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_init.core_ready", "u_mailbox_core.reload"]
+reason = "core ready and reload flag, single-bit status read by software"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mailbox_fabric.command", "u_ahb_regs.staging_data"]
+reason = "held by the fabric from before the request rises until the acknowledge returns, and taken by the core only under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mailbox_core.answer"]
+reason = "held by the core from the acknowledge until the next request, and taken by the fabric only under the synchronised acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ are taken alike, so only bit 1 of HTRANS is read"

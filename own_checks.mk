@@ -1,0 +1,64 @@
+# OWN CHECKS
+# Each check reads the final database. OWN_DB points it at another stage while the flow is
+# open, for example OWN_DB=build/emap/9_1_global_route.odb.
+OWN_DB ?= $(BUILD)/final/emap.odb
+OWN_START_DB ?= $(BUILD)/6_1_scan_swap.odb
+OWN_POWER ?=
+OWN_WORK := build/own
+OWN_RUN = sh tools/layout_check.sh
+OWN_FIGURES = grep -E '^(PASS|FAIL|INFO|Error)'
+OWN_CHECKS := utilization-check vt-check hold-area-check clock-check memory-power-check scan-check
+
+# own_input FILE: fails the check at once when its input is missing.
+own_input = @test -f $(1) || { echo "FAIL  no input at $(1)"; exit 1; }
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and the target fails if any of them did.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# UTILIZATION
+# The starting figure comes from the scan-swapped netlist with its taps, before placement
+# adds any cell. The placed figure is printed beside it.
+utilization-check:
+	$(call own_input,$(OWN_START_DB))
+	$(call own_input,$(OWN_DB))
+	@mkdir -p $(OWN_WORK)
+	@EMAP_IN=$(OWN_START_DB) EMAP_UTILIZATION=start $(OWN_RUN) scripts/utilization_check.tcl 2>&1 | tee $(OWN_WORK)/utilization.start.log | $(OWN_FIGURES)
+	@EMAP_IN=$(OWN_DB) EMAP_UTILIZATION=placed $(OWN_RUN) scripts/utilization_check.tcl 2>&1 | tee $(OWN_WORK)/utilization.placed.log | $(OWN_FIGURES)
+
+# VT MIX
+vt-check:
+	$(call own_input,$(OWN_DB))
+	@mkdir -p $(OWN_WORK)
+	@EMAP_IN=$(OWN_DB) $(OWN_RUN) scripts/vt_check.tcl 2>&1 | tee $(OWN_WORK)/vt.log | $(OWN_FIGURES)
+
+# HOLD BUFFERS
+hold-area-check:
+	$(call own_input,$(OWN_DB))
+	@mkdir -p $(OWN_WORK)
+	@EMAP_IN=$(OWN_DB) $(OWN_RUN) scripts/hold_area_check.tcl 2>&1 | tee $(OWN_WORK)/hold_area.log | $(OWN_FIGURES)
+
+# CLOCK TREES AND THE MEMORY BRANCH
+# Each corner is timed in a session of its own, with the overlay's derates for its role.
+clock-check:
+	$(call own_input,$(OVERLAY))
+	$(call own_input,$(OWN_DB))
+	@mkdir -p $(OWN_WORK)
+	@EMAP_IN=$(OWN_DB) SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow $(OWN_RUN) scripts/clock_check.tcl 2>&1 | tee $(OWN_WORK)/clock.SS.log | $(OWN_FIGURES)
+	@EMAP_IN=$(OWN_DB) SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(OWN_RUN) scripts/clock_check.tcl 2>&1 | tee $(OWN_WORK)/clock.FF.log | $(OWN_FIGURES)
+
+# MEMORY POWER
+# OWN_POWER names a sign-off power table; without it the newest one under build/ is read.
+memory-power-check:
+	@python3 scripts/memory_power_check.py $(OWN_POWER)
+
+# SCAN SHIFT
+scan-check:
+	@SCAN_WORK=$(OWN_WORK)/scan SCAN_FLOW_REPORT=$(BUILD)/reports/scan_chains.txt sh scripts/scan_check.sh $(OWN_DB)
