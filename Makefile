@@ -60,7 +60,7 @@ define run_timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; cat $(LOGS)/$(1).time
 endef
 
-.PHONY: all synth overlay place placed_report ir check cts_report route final ci-flow handoff clean FORCE
+.PHONY: all synth overlay place placed_report ir check cts_report congestion route route_report final ci-flow handoff clean FORCE
 all: place
 
 # OVERLAY
@@ -92,16 +92,19 @@ $(REPORTS)/synth_units.txt: $(SIGNATURES)/synth.sig
 	cp $(BUILD)/units/synth_units.txt $@
 
 # LAYOUT STAGES
-# Stages in order: name, database in, database out, and "timed" where the stage reads the
-# constraints. The clock tree, routing and finishing stages join this table.
+# Stages in order: name, database in, database out, "timed" where the stage reads the
+# constraints, and the corner where it is not SS. The grid is built before the pins, so that
+# the pin placer keeps the pins clear of the straps that run out to the die's edge. On the
+# routes, hold at FF is repaired before setup at SS, because the FF session cannot see the
+# setup slack that its sizing takes, and the SS repair then wins it back.
 STAGE_SCRIPTS := flow/common.tcl flow/kit.tcl flow/settings.tcl tools/tools.mk $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 TIMED := $(FUNC_SDC) $(OVERLAY)
 
 LAYOUT_STAGES := \
 	floorplan:1_synth.v:2_floorplan.odb: \
-	pins:2_floorplan.odb:3_pins.odb: \
-	pdn:3_pins.odb:4_pdn.odb: \
-	taps:4_pdn.odb:5_taps.odb: \
+	pdn:2_floorplan.odb:3_pdn.odb: \
+	pins:3_pdn.odb:4_pins.odb: \
+	taps:4_pins.odb:5_taps.odb: \
 	scan_swap:5_taps.odb:6_1_scan_swap.odb: \
 	regions:6_1_scan_swap.odb:6_2_regions.odb: \
 	global_place:6_2_regions.odb:6_3_global_place.odb:timed \
@@ -113,7 +116,9 @@ LAYOUT_STAGES := \
 	hold_fast:8_2_cts_repair.odb:8_3_hold_fast.odb:timed:FF \
 	global_route:8_3_hold_fast.odb:9_1_global_route.odb:timed \
 	detail_route:9_1_global_route.odb:9_2_detail_route.odb:timed \
-	final:9_2_detail_route.odb:10_final.odb:timed
+	route_hold_fast:9_2_detail_route.odb:9_3_route_hold_fast.odb:timed:FF \
+	route_repair:9_3_route_hold_fast.odb:9_4_route_repair.odb:timed \
+	final:9_4_route_repair.odb:10_final.odb:timed
 
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_in = $(word 2,$(subst :, ,$(1)))
@@ -177,8 +182,25 @@ $(SIGNATURES)/ir_placed.sig: $(BUILD)/7_2_detail_place.odb flow/ir.tcl $(STAGE_S
 $(REPORTS)/ir_placed.txt: $(SIGNATURES)/ir_placed.sig
 	$(call run_timed,ir_placed,EMAP_IN=$(BUILD)/7_2_detail_place.odb EMAP_OUT=$@ $(LAYOUT_RUN) flow/ir.tcl)
 
+# CONGESTION MAP
+# The global routes' demand over capacity, drawn by OpenROAD from its own global route of
+# the same placement.
+congestion: $(REPORTS)/congestion.png
+
+$(REPORTS)/congestion.png: $(BUILD)/9_1_global_route.odb flow/congestion_picture.tcl flow/settings.tcl
+	$(call run_timed,congestion,EMAP_DEF=$(BUILD)/9_1_global_route.def EMAP_OUT=$@ EMAP_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/congestion_picture.tcl)
+
 # ROUTED DESIGN AND GDS
-route: $(BUILD)/9_2_detail_route.odb
+route: $(BUILD)/9_4_route_repair.odb
+
+# TIMING OF THE FINAL DATABASE
+# Setup at SS and hold at both corners on the extracted parasitics, with the memories'
+# clock lead, each corner in a session of its own.
+route_report: $(REPORTS)/route.SS.txt $(REPORTS)/route.FF.txt
+
+$(REPORTS)/route.%.txt: $(BUILD)/10_final.odb flow/report_stage.tcl
+	$(call run_timed,route_report_$*,EMAP_IN=$< EMAP_OUT=$@ EMAP_PARASITICS=$(FINAL)/emap.spef SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(if $(filter FF,$*),fast,slow) $(LAYOUT_RUN) flow/report_stage.tcl)
+	cat $@
 
 FINAL := $(BUILD)/final
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -198,11 +220,11 @@ $(FINAL)/emap.png: $(BUILD)/10_final.odb flow/picture.tcl
 	EMAP_DEF=$(FINAL)/emap.def EMAP_OUT=$@ EMAP_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # CI FLOW
-# The flow at full size through detailed routing, held to its constraints, macros, supplies,
-# routes and slack at both corners.
-ci-flow: $(BUILD)/9_2_detail_route.odb
-	EMAP_IN=$< $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.SS.txt | grep -E '^(FAIL|CI FLOW)'
-	EMAP_IN=$< SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.FF.txt | grep -E '^(FAIL|CI FLOW)'
+# The flow at full size through detailed routing and its repair, held to its constraints,
+# macros, supplies, routes and slack at both corners. It takes about 15 minutes.
+ci-flow: $(BUILD)/9_4_route_repair.odb
+	EMAP_IN=$< EMAP_DRC=$(REPORTS)/route_repair.SS.drc.rpt $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.SS.txt | grep -E '^(FAIL|CI FLOW|note)'
+	EMAP_IN=$< EMAP_DRC=$(REPORTS)/route_repair.SS.drc.rpt SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.FF.txt | grep -E '^(FAIL|CI FLOW|note)'
 
 # HAND-OFF VIEWS
 HANDOFF := $(BUILD)/handoff
@@ -248,3 +270,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include checks.mk
+include own_checks.mk

@@ -14,6 +14,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# The clocks come from the chip's tree, whose last stage is taken as a BUFx8. A BUFx2 could
+# not drive the M7 net from the pin to the root within the 60 ps clock slew limit.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ahb}]
 set_load 10 [get_ports {hout_valid[*] hout_data[*] hout_cmd[*]}]
 set_load 10 [get_ports core_ready]
 set_load 10 [get_ports {scan_out[*]}]

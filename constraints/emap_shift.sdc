@@ -14,6 +14,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ahb}]
 set_load 10 [get_ports {hout_valid[*] hout_data[*] hout_cmd[*]}]
 set_load 10 [get_ports core_ready]
 set_load 10 [get_ports {scan_out[*]}]

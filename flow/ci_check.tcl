@@ -39,12 +39,24 @@ close $channel
 judge [expr {$unmatched == 0}] "$unmatched constraints that match nothing"
 set_propagated_clock [all_clocks]
 
-check_setup -unconstrained_endpoints > $reports/ci_check.setup.txt
+# An input port that no cell reads is listed as an endpoint, but it has no path to time,
+# so it is reported apart and not counted.
+check_setup -unconstrained_endpoints -verbose > $reports/ci_check.setup.txt
 set channel [open $reports/ci_check.setup.txt r]
-set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} [read $channel] -> unconstrained
+set unconstrained {}
+set unread {}
+foreach line [split [read $channel] \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+        lappend unread $name
+    } else {
+        lappend unconstrained $name
+    }
+}
 close $channel
-judge [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+judge [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] unconstrained endpoints[expr {[llength $unconstrained] ? ": [join [lrange $unconstrained 0 9] {, }]" : ""}]"
+puts "note  [llength $unread] input ports that no cell reads[expr {[llength $unread] ? ": [join $unread {, }]" : ""}]"
 
 # MACROS
 set die [$block getDieArea]
@@ -90,16 +102,26 @@ foreach net [$block getNets] {
 }
 judge [expr {$unrouted == 0}] "$unrouted unrouted nets"
 
-set markers 0
-if {[file exists $reports/detail_route.drc.rpt]} {
-    set channel [open $reports/detail_route.drc.rpt r]
+# The router's last report of markers on this database. A missing report fails.
+set drc_report $::env(EMAP_DRC)
+set markers -1
+if {[file exists $drc_report]} {
+    set channel [open $drc_report r]
     set markers [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
 }
-judge [expr {$markers == 0 || [dict exists $pending routing]}] "$markers router markers[expr {$markers && [dict exists $pending routing] ? ", listed as pending" : ""}]"
+if {$markers < 0} {
+    judge 0 "no router report at $drc_report"
+} else {
+    judge [expr {$markers == 0 || [dict exists $pending routing]}] "$markers router markers[expr {$markers && [dict exists $pending routing] ? ", listed as pending" : ""}]"
+}
 
 # SLACK
-estimate_parasitics -global_routing
+# The routed wires are extracted. Timing sees them only once the SPEF is read back.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $reports/ci_check.$::env(SIGNOFF_CORNER).spef
+write_spef $spef
+read_spef $spef
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set corner $::env(SIGNOFF_CORNER)

@@ -40,6 +40,13 @@ proc read_constraints {} {
     source $::platform_dir/setRC.tcl
 }
 
+proc set_routing {} {
+    set_routing_layers -signal $::route_min_layer-$::route_max_layer
+    foreach {layer share} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+}
+
 proc save_stage {} {
     write_db $::env(EMAP_OUT)
 }
@@ -77,6 +84,15 @@ proc find_memories {} {
         lappend found [dict create inst $inst lane $lane kind $kind index $index]
     }
     return $found
+}
+
+# Mean of the early and late clk_core arrival at a pin.
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
 }
 
 proc center {inst} {

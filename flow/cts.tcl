@@ -1,7 +1,7 @@
 source flow/common.tcl
 load_stage
 read_constraints
-set_routing_layers -signal $route_min_layer-$route_max_layer
+set_routing
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -52,22 +52,15 @@ set root [insert_buffer -net clk_core -buffer_cell $clock_root_cell -location [l
 set root_net [[$root findITerm Y] getNet]
 
 # MEMORY BRANCH
-# Each band's memories get buffers, one to a group of memories along the band, each fed
-# from the register tree's net whose arrival is nearest the memories' aim: the register
-# mean less the early offset less the buffer's own delay. The tree cells beyond the root
-# are found through buffers only, because the memories must never hang behind a gate.
+# Each memory gets a buffer of its own in its lane's band, beside its clock pin, so that the
+# leaf net is a short stub and the branches' delays stay close. Each buffer is fed from the
+# register tree's net whose arrival is nearest the memories' aim: the register mean less
+# the early offset less the buffer's own delay. The tree cells beyond the root are found
+# through buffers only, because the memories must never hang behind a gate.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    return ""
-}
 
 set register_mean [mean_clock_arrival clk_core]
 
@@ -90,13 +83,6 @@ while {[llength $pending]} {
     }
 }
 
-set memory_left 1e9
-set memory_right 0.0
-foreach iterm $memory_pins {
-    set box [[$iterm getInst] getBBox]
-    set memory_left [expr {min($memory_left, [um [$box xMin]])}]
-    set memory_right [expr {max($memory_right, [um [$box xMax]])}]
-}
 set groups {}
 foreach iterm $memory_pins {
     set inst [$iterm getInst]
@@ -105,17 +91,21 @@ foreach iterm $memory_pins {
     set pin [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
     set pin_y [expr {[um [$box yMin]] + ([$inst getOrient] in {MX R180} ? [um [$box dy]] - [um [$pin yMax]] : [um [$pin yMin]])}]
     set band [expr {$pin_y > $height / 2 ? 0 : 1}]
-    set part [expr {min($memory_branch_groups - 1, int(($x - $memory_left) / (($memory_right - $memory_left) / $memory_branch_groups)))}]
-    dict lappend groups $band,$part [list $iterm $x $pin_y]
+    set pins_east [expr {[$inst getOrient] in {MY R180}}]
+    set x [expr {$pins_east ? [um [$box xMax]] - $clock_pin_access : [um [$box xMin]] + $clock_pin_access}]
+    dict lappend groups $band,[dict size $groups] [list $iterm $x $pin_y]
 }
 
-# The nearest tap in time among those within reach, else the nearest in time.
+# The nearest tap in time among those within reach, else the nearest in time. A late tap
+# counts three times its miss, because a memory clocked late loses its hold margin at FF,
+# while one clocked early only gives up some setup slack on its inputs.
 proc pick_tap {aim x y} {
     set best {}
     foreach tap $::taps {
         lassign $tap net arrival place
         set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        set cost [expr {abs($arrival - $aim) + ($distance > $::memory_branch_reach ? 1000.0 : 0.0)}]
+        set miss [expr {$arrival > $aim ? 3.0 * ($arrival - $aim) : $aim - $arrival}]
+        set cost [expr {$miss + ($distance > $::memory_branch_reach ? 1000.0 : 0.0)}]
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost $net $arrival $distance]
         }

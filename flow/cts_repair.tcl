@@ -5,7 +5,7 @@ load_stage
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $route_min_layer-$route_max_layer
+set_routing
 
 # SLVT comes in here, for the paths that LVT cannot close behind the tree.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

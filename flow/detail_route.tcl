@@ -3,7 +3,7 @@ load_stage
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $route_min_layer-$route_max_layer
+set_routing
 
 # CLOCK ROUTING LAYERS
 lassign [clock_nets] clock_pin_nets clock_trunk_nets clock_leaf_nets

@@ -49,6 +49,13 @@ for {set round 0} {$round < 4} {incr round} {
 # The outline sits on whole sites and rows, rounded up.
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
+set measured_width $width
+set measured_height $height
+
+# Once the RTL is frozen the outline is fixed, and the measured one is only reported.
+if {[llength $frozen_outline] == 2} {
+    lassign $frozen_outline width height
+}
 
 # MEMORY ROWS
 set memory [$db findMaster $memory_master]
@@ -77,6 +84,7 @@ puts $channel [format "taps, estimated %6d          %10.1f um2" $taps [expr {$ta
 puts $channel [format "memories                       %10.1f um2" $memory_area]
 puts $channel [format "utilization target             %10.2f" $target_utilization]
 puts $channel [format "core                           %10.1f um2" [expr {$width * $height}]]
+puts $channel [format "outline at 66%%, measured       %.3f x %.3f um" $measured_width $measured_height]
 puts $channel [format "outline                        %.3f x %.3f um" $width $height]
 puts $channel [format "west strip, east strip         %.2f, %.2f um" $west_strip $east_strip]
 puts $channel [format "band between memory rows       %.2f um" $band]
@@ -196,5 +204,13 @@ set south_top [expr {[dict get $row_y south] + $memory_height}]
 set north_bottom [dict get $row_y north]
 create_blockage -region [list $memory_right 0 $width $south_top] -soft
 create_blockage -region [list $memory_right $north_bottom $width $height] -soft
+
+# Beside row M the strip lies between the two lanes' output windows, and every net of a cell
+# placed there leaves through its short ends. Its density is held down, so that those ends
+# keep tracks for the lanes' own wires. The blockage stops short of the rows' ends, where the
+# end caps stand.
+set middle_bottom [dict get $row_y middle]
+create_blockage -region [list [expr {$memory_right + $memory_halo + 1.0}] $middle_bottom [expr {$width - 1.0}] \
+    [expr {$middle_bottom + $memory_height}]] -max_density $east_middle_density
 
 save_stage

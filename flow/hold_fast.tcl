@@ -4,7 +4,7 @@ load_stage
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $route_min_layer-$route_max_layer
+set_routing
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_after_tree
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 source flow/common.tcl
 load_stage
 read_constraints
-set_routing_layers -signal $route_min_layer-$route_max_layer
+set_routing
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

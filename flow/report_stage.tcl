@@ -3,7 +3,7 @@ load_stage
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $route_min_layer-$route_max_layer
+set_routing
 # Parasitics from the placement, the global routes or an extracted SPEF file.
 set parasitics [expr {[info exists ::env(EMAP_PARASITICS)] ? $::env(EMAP_PARASITICS) : "placement"}]
 if {$parasitics in {placement global_routing}} {
@@ -54,6 +54,19 @@ puts $out [format "hold WNS              %10.1f ps" [sta::time_sta_ui [sta::wors
 puts $out [format "hold TNS              %10.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts $out [format "slew violations       %10d" [sta::max_slew_violation_count]]
 puts $out [format "load violations       %10d" [sta::max_capacitance_violation_count]]
+
+# MEMORY CLOCK LEAD
+# Each memory's clock against the registers' mean arrival. It must lead by at least
+# memory_min_lead at FF, to cover the memories' input hold.
+set register_mean [mean_clock_arrival clk_core]
+set leads {}
+foreach memory [find_memories] {
+    set arrival [clock_arrival [get_pins "[[dict get $memory inst] getName]/clk"]]
+    lappend leads [expr {$register_mean - $arrival}]
+}
+set leads [lsort -real $leads]
+puts $out [format "register mean clock   %10.1f ps" $register_mean]
+puts $out [format "memory clock lead     %10.1f to %.1f ps, at least %.1f ps at FF" [lindex $leads 0] [lindex $leads end] $memory_min_lead]
 close $out
 
 set prefix [file rootname $::env(EMAP_OUT)]

@@ -1,14 +1,15 @@
 source flow/common.tcl
 load_stage
 read_constraints
-set_routing_layers -signal $route_min_layer-$route_max_layer
+set_routing
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Every switching port gets its own buffer, and long nets are buffered to the overlay's
-# transition limits.
+# transition limits. A margin is kept, because the global routes run longer than the
+# placement's estimate and buffers added on the routes crowd them further.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
-repair_design
+repair_design -slew_margin $slew_margin
 
 # SETUP REPAIR
 # The electrical repair strings buffers along wide select nets without regard to time, so
@@ -16,6 +17,6 @@ repair_design
 repair_timing -setup
 
 # Setup repair rebuilds and resizes logic, so the limits are repaired once more after it.
-repair_design
+repair_design -slew_margin $slew_margin
 
 save_stage

@@ -3,12 +3,17 @@ source flow/kit.tcl
 # FLOORPLAN
 set target_utilization 0.66
 set aspect_ratio 1.5
+
+# Core and die outline, fixed at RTL freeze from the scan-inserted netlist of commit 51e5d5e
+# at 66% utilization. An empty list takes the outline from the netlist.
+set frozen_outline {220.158 330.210}
 set row_height 0.27
 set site_width 0.054
 set channel_width 8.0
 set west_strip_share 30.0
 set east_strip_share 17.0
-set mouth_depth 4.0
+set mouth_depth 8.0
+set east_middle_density 50
 set memory_halo 2.0
 set min_band_height 20.0
 set macro_x_grid 0.432
@@ -30,7 +35,7 @@ set clock_pin_layer M7
 # POWER GRID
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
 set m9_strap {width 8.0 spacing 1.0 pitch 18.0 offset 1.0}
@@ -64,14 +69,24 @@ set scan_enable_fanout 24
 # PLACEMENT
 set place_density 0.72
 set place_seed 1
-set place_routability {}
 set signal_layers M1-M7
 set route_min_layer M2
 set route_max_layer M7
+
+# Share of each layer's tracks that global routing leaves to pin access, vias and the
+# straps, so that its estimate matches what detailed routing can fill. The placer reads
+# them too, so they are set from global placement on.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+
+# The placer swells cells where the global routes crowd. It does no buffering of its own,
+# because buffers put in halfway through spreading are kept (43,000 on 79,000 cells in one
+# run), and the repair after placement buffers the final wires instead.
+set place_options {-routability_driven -keep_resize_below_overflow 0}
+set slew_margin 15
 set port_buffer BUFx2_ASAP7_75t_L
 set port_region_margin 2.0
 set port_region_density 0.5
-set delay_column_density 0.8
+set delay_column_density 0.65
 set delay_column_inset 4.0
 set candidate_width 10.0
 set candidate_density 0.6
@@ -84,12 +99,12 @@ set clock_root_offset 4.0
 set clock_cluster_size 24
 set clock_cluster_diameter 20.0
 set clock_max_skew 30
-set memory_branch_cell BUFx12f_ASAP7_75t_L
-set memory_branch_groups 4
-set memory_early_offset 100.0
+set memory_branch_cell BUFx8_ASAP7_75t_L
+set memory_early_offset 115.0
 set memory_branch_delay 30.0
 set memory_branch_reach 60.0
 set clock_pin_access 2.0
+set memory_min_lead 45.0
 
 # REPAIR BEHIND THE TREE
 set dont_use_after_tree [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
@@ -98,5 +113,12 @@ set hold_margin 5
 set hold_buffer_percent 7
 
 # ROUTING AND FILL
-set route_time_limit 3600
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set route_time_limit 780
+set route_repair_rounds 3
+set route_repair_time_limit 600
+
+# Fillers of every flavour, because the filler placer matches each gap to its neighbours' implant.
+set fill_cells {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,4 +1,4 @@
-include = ["signoff/emap.limits.toml"]
+include = ["signoff/emap.limits.toml", "signoff/emap.power.toml"]
 design = "design.json"
 
 [files]
@@ -28,7 +28,13 @@ modes = ["func"]
 output_ns = [0.0, 0.355]
 load_ff = 10
 
-# Clocks, resets and scan ports in the functional mode: drivers and loads only.
+# The chip's clock tree drives each clock pin with a strong buffer, so that the pin meets the
+# 60 ps clock transition.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx8_ASAP7_75t_R"
+
+# Resets and scan ports in the functional mode: drivers and loads only.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -109,3 +115,15 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite NONSEQ and SEQ are taken alike, so only bit 1 of HTRANS is read"
+
+# OUTLINE
+# Fixed at RTL freeze from the scan-inserted netlist at 66% utilization, height 1.5 times the width.
+[[goal]]
+figure = "core_width_um"
+min = 220.157
+max = 220.159
+
+[[goal]]
+figure = "core_height_um"
+min = 330.209
+max = 330.211

@@ -1,0 +1,1 @@
+source flow/route_repair.tcl
