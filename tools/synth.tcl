@@ -40,7 +40,13 @@ if {$run_kind eq "counts"} {
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff -read_dir [file normalize [file dirname $::env(EMAP_OVERLAY)]] $::env(EMAP_FUNC_SDC)
 
-synthesize -effort $synth_effort
+# The netlist run also keeps its inner stages, which guide the equivalence proof and leave
+# the netlist as it is. Without them the proof of the routed netlist does not end in time.
+if {$run_kind eq "netlist"} {
+    synthesize -effort $synth_effort -stages $out_dir/synth_stages
+} else {
+    synthesize -effort $synth_effort
+}
 
 # Cells of each unit over all its instances, from the per-module report. A module built in
 # several copies (name$1) or for other parameters (name__hash) counts as its unit.
