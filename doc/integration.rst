@@ -26,7 +26,10 @@ The two clocks need no phase relation. ``clk_core`` must run while
 ``rst_core_n`` is asserted, because the reset is synchronised. The port
 budgets count from the mean clock arrival at the block's registers, so the
 chip's clock tree must deliver the block's clock pin early by the block's
-insertion delay, which the timing views give.
+insertion delay, which the timing views give. The block is timed with each
+clock pin driven by a BUFx8, and the chip must drive it at least that
+strongly, because a weaker driver breaks the 60 ps clock transition at the
+pin.
 
 Resets
 ------

@@ -232,18 +232,41 @@ SS), which covers their input hold and gives their read paths setup margin.
 Size
 ~~~~
 
-About 19,000 synthesised cells a lane and 12,000 shared, so about 50,000, and
-about 82,000 placed after buffering, hold repair and the trees. The measured
-counts are in the run records.
+We planned about 19,000 synthesized cells a lane and 12,000 shared, so about
+50,000, and about 82,000 placed after buffering, hold repair and the trees.
+The frozen RTL synthesizes to 73,179 cells with 28,320 flip-flops and clock
+gates, because every scan flop has only an inverted output (one inverter a
+flop) and the lookup keeps registers beside each memory. Placed and routed it
+has about 141,000 cells (run r04). Both stay under the ceiling of 164,000.
 
 Floorplan
 ---------
 
 The outline is a rectangle 1.5 times as tall as it is wide, fixed at RTL
 freeze from a starting utilization of 66%. Utilization counts standard cells,
-taps and memories over the core area, with the scan-inserted netlist. The
-memories alone take 24 x 16.72 x 84 = 33,708 um2. With the estimated 11,500
-um2 of cells the core is about 68,000 um2, or 213 um wide and 320 um tall.
+taps and memories over the core area, with the scan-inserted netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - Standard cells, synthesized
+     - 11,957
+   * - Scan flops over plain flops (28,242)
+     - 2,059
+   * - Taps, estimated
+     - 249
+   * - Memories, 24 x 16.72 x 84
+     - 33,708
+   * - Total
+     - 47,973
+   * - Core at 66%
+     - 72,698
+
+The core is 220.158 um wide and 330.210 um tall, on whole sites and rows, and
+the die equals the core because the memory rows sit flush on its north and
+south edges. The plan's estimate had been 213 x 320 um.
 
 - Three rows of eight memories, each 84 um tall. Row N on the north edge
   holds lane 0's session memories, row S on the south edge lane 1's, and
@@ -257,10 +280,10 @@ um2 of cells the core is about 68,000 um2, or 213 um wide and 320 um tall.
 - The channels carry a hard placement blockage, because rows that short beside
   macros get no taps, and a soft blockage at their mouths.
 - Lane 0 runs west to east in the band between rows N and M, and lane 1 in
-  the band between M and S. With 320 um of height each band is
-  (320 - 3 x 84) / 2 = 34 um.
-- A west strip of about 30 um holds the input registers, stages 2 to 5 of
-  both lanes, the locator table and the AHB side. An east strip of about 17 um
+  the band between M and S. With 330.2 um of height each band is
+  (330.2 - 3 x 84) / 2 = 39.1 um.
+- A west strip of 34.6 um holds the input registers, stages 2 to 5 of
+  both lanes, the locator table and the AHB side. An east strip of 19.8 um
   holds the rewrite and the output registers.
 - Lane 0's header pins take the north half of the west and east edges, and
   lane 1's the south half. The AHB pins sit on the north edge above the west

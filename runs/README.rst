@@ -48,3 +48,23 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      - 7,237, not converging
      - 146,326
      - 74.6%
+   * - `r04 <r04_routing_converges.rst>`_
+     - 51e5d5e, f9d54cf
+     - Final, GDS
+     - +6.7
+     - 0
+     - +6.2 (SS), -7.2 (FF)
+     - 6% of the die over 100% in the forecast
+     - 0
+     - 140,948
+     - 74.2%
+   * - `r05 <r05_ci_clean_checkout.rst>`_
+     - f8b2535
+     - Repair after routing, in CI
+     - +6.7
+     - 0
+     - +6.2 (SS), -7.2 (FF)
+     - As r04
+     - 0
+     - As r04
+     - As r04
