@@ -60,7 +60,7 @@ define run_timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; cat $(LOGS)/$(1).time
 endef
 
-.PHONY: all synth overlay place placed_report ir check cts_report congestion route route_report final ci-flow handoff clean FORCE
+.PHONY: all synth overlay place placed_report ir check cts_report congestion route eco_hold route_report final ci-flow handoff clean FORCE
 all: place
 
 # OVERLAY
@@ -118,7 +118,7 @@ LAYOUT_STAGES := \
 	detail_route:9_1_global_route.odb:9_2_detail_route.odb:timed \
 	route_hold_fast:9_2_detail_route.odb:9_3_route_hold_fast.odb:timed:FF \
 	route_repair:9_3_route_hold_fast.odb:9_4_route_repair.odb:timed \
-	final:9_4_route_repair.odb:10_final.odb:timed
+	final:9_5_eco_hold.odb:10_final.odb:timed
 
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_in = $(word 2,$(subst :, ,$(1)))
@@ -193,6 +193,23 @@ $(REPORTS)/congestion.png: $(BUILD)/9_1_global_route.odb flow/congestion_picture
 # ROUTED DESIGN AND GDS
 route: $(BUILD)/9_4_route_repair.odb
 
+# HOLD ECO ON THE ROUTES
+# The repair at SS runs last and cannot see FF, so the FF hold misses that it leaves get
+# cells at their endpoints on the routed design. Each step is a session at one corner: the
+# FF endpoints, their setup slack at SS, then the cells and their routes at FF.
+ECO_HOLD_INPUTS := $(BUILD)/9_4_route_repair.odb $(STAGE_SCRIPTS) $(TIMED)
+
+eco_hold: $(BUILD)/9_5_eco_hold.odb
+
+$(REPORTS)/eco_hold.ends.txt: $(ECO_HOLD_INPUTS) flow/eco_hold_ends.tcl
+	$(call run_timed,9_5_eco_hold_ends,EMAP_IN=$< EMAP_OUT=$@ SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(LAYOUT_RUN) flow/eco_hold_ends.tcl)
+
+$(REPORTS)/eco_hold.room.txt: $(REPORTS)/eco_hold.ends.txt $(ECO_HOLD_INPUTS) flow/eco_hold_room.tcl
+	$(call run_timed,9_5_eco_hold_room,EMAP_IN=$(BUILD)/9_4_route_repair.odb EMAP_ENDS=$< EMAP_OUT=$@ $(LAYOUT_RUN) flow/eco_hold_room.tcl)
+
+$(BUILD)/9_5_eco_hold.odb: $(REPORTS)/eco_hold.room.txt $(ECO_HOLD_INPUTS) flow/eco_hold.tcl
+	$(call run_timed,9_5_eco_hold,EMAP_IN=$(BUILD)/9_4_route_repair.odb EMAP_ROOM=$< EMAP_OUT=$@ SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(LAYOUT_RUN) flow/eco_hold.tcl)
+
 # TIMING OF THE FINAL DATABASE
 # Setup at SS and hold at both corners on the extracted parasitics, with the memories'
 # clock lead, each corner in a session of its own.
@@ -220,11 +237,11 @@ $(FINAL)/emap.png: $(BUILD)/10_final.odb flow/picture.tcl
 	EMAP_DEF=$(FINAL)/emap.def EMAP_OUT=$@ EMAP_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # CI FLOW
-# The flow at full size through detailed routing and its repair, held to its constraints,
-# macros, supplies, routes and slack at both corners. It takes about 15 minutes.
-ci-flow: $(BUILD)/9_4_route_repair.odb
-	EMAP_IN=$< EMAP_DRC=$(REPORTS)/route_repair.SS.drc.rpt $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.SS.txt | grep -E '^(FAIL|CI FLOW|note)'
-	EMAP_IN=$< EMAP_DRC=$(REPORTS)/route_repair.SS.drc.rpt SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.FF.txt | grep -E '^(FAIL|CI FLOW|note)'
+# The flow at full size through detailed routing, its repair and the hold ECO, held to its
+# constraints, macros, supplies, routes and slack at both corners. It takes about 15 minutes.
+ci-flow: $(BUILD)/9_5_eco_hold.odb
+	EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.SS.txt | grep -E '^(FAIL|CI FLOW|note)'
+	EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.FF.txt | grep -E '^(FAIL|CI FLOW|note)'
 
 # HAND-OFF VIEWS
 HANDOFF := $(BUILD)/handoff

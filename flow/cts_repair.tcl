@@ -17,6 +17,14 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
+# SCAN ENABLE TREE
+# Each mode holds scan_en constant, so repair passes over its tree, and setup repair may
+# even rebuffer it with weak cells. The case is lifted for one electrical repair, because
+# sign-off holds every net to the transition limit, constant or not.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 check_placement
 

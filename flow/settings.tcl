@@ -112,6 +112,14 @@ set setup_margin 5
 set hold_margin 5
 set hold_buffer_percent 7
 
+# HOLD ECO ON THE ROUTES
+# A BUFx2 in RVT, as the hold repair uses, gives 10 to 12 ps at FF. The setup cost of each
+# cell is set well above its delay at SS, because the room is judged before the cell and its
+# stub exist.
+set eco_hold_cell BUFx2_ASAP7_75t_R
+set eco_hold_setup_cost 30.0
+set eco_hold_rounds 3
+
 # ROUTING AND FILL
 set route_time_limit 780
 set route_repair_rounds 3

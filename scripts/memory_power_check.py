@@ -5,7 +5,9 @@ import os
 import sys
 
 MEMORY = "fakeram_256x128"
-LIMIT_MW = 2.5
+# The IR target is set with 2.5 mW a memory. A memory that draws less in the workload
+# would make sign-off's drop optimistic, and the difference would go in as macro_mw.
+FLOOR_MW = 2.5
 
 
 def fail(text):
@@ -49,13 +51,13 @@ for number, line in enumerate(lines[1:], 2):
 if not power:
     fail(f"{report} has no {MEMORY}")
 
-over = {name: milliwatts for name, milliwatts in power.items() if milliwatts > LIMIT_MW}
+under = {name: milliwatts for name, milliwatts in power.items() if milliwatts < FLOOR_MW}
 least = min(power, key=power.get)
 most = max(power, key=power.get)
 print(f"INFO  {report}, {len(power)} memories in the workload")
-print(f"INFO  least {power[least]:.3f} mW at {least}")
-for name, milliwatts in sorted(over.items(), key=lambda item: -item[1])[:5]:
-    print(f"INFO  over the limit: {milliwatts:.3f} mW at {name}")
-verdict = "FAIL" if over else "PASS"
-print(f"{verdict}  memory power at most {power[most]:.3f} mW ({most}), {len(over)} of {len(power)} above {LIMIT_MW} mW")
-sys.exit(1 if over else 0)
+print(f"INFO  most {power[most]:.3f} mW at {most}")
+for name, milliwatts in sorted(under.items(), key=lambda item: item[1])[:5]:
+    print(f"INFO  under the floor: {milliwatts:.3f} mW at {name}")
+verdict = "FAIL" if under else "PASS"
+print(f"{verdict}  memory power at least {power[least]:.3f} mW ({least}), {len(under)} of {len(power)} below {FLOOR_MW} mW")
+sys.exit(1 if under else 0)

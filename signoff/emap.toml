@@ -74,12 +74,6 @@ modes = ["func"]
 reason = "the core reset is asynchronous and enters a two-flop synchroniser in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "in scan shift the synchroniser flops are chain members and the reset is held inactive by the tester"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_mailbox_fabric.request"]
 reason = "mailbox request into the core domain"

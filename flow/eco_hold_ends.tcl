@@ -1,0 +1,18 @@
+source flow/common.tcl
+load_stage
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# FF HOLD ON THE ROUTED WIRES
+set spef $reports/eco_hold.ends.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+# ENDPOINTS UNDER THE HOLD MARGIN
+set out [open $::env(EMAP_OUT) w]
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    puts $out [list [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]]
+}
+close $out
