@@ -68,3 +68,23 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      - 0
      - As r04
      - As r04
+   * - `r06 <r06_whole_signoff.rst>`_
+     - f8b2535
+     - Whole sign-off of r05
+     - Met at SS
+     -
+     - -7.6 (FF)
+     - Router checker clean
+     - 0
+     - As r04
+     - As r04
+   * - `r07 <r07_scan_enable_and_hold_eco.rst>`_
+     - 3e97460
+     - Hold ECO after routing, in CI
+     - +20.7
+     - 0
+     - +5.1 (SS), +5.1 (FF)
+     - As r04
+     - 0
+     - 141,770
+     - 74.3%

@@ -14,27 +14,28 @@ The design is **not signed off**. The table below gives where it stands.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup, every mode, with aging | met | +6.7 ps at SS, func mode | r05, flow check after routing |
-| Hold, every mode, with aging | met | +6.2 ps at SS, **-7.2 ps at FF** (pending) | r05 |
-| Header-in input delay | 285 ps | in the SDC, met within the setup figure | r05 |
-| Header-out output delay | 355 ps | in the SDC, met within the setup figure | r05 |
-| AHB input and output delay | 900 ps | in the SDC, met within the setup figure | r05 |
-| Latency | at most 13 cycles | 12 | bench `workload`, r05 CI |
-| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r05 CI |
-| SLVT share | at most 25% of cells | 8.4% | r04 |
-| Hold buffers | under 7% of cell area | 4.9% | r04 |
-| Static IR drop | 2.5% per rail | 0.94% VDD, 1.37% VSS, own estimate at 250 mW | r04 placed estimate |
-| Maximum transition | 80 ps data, 60 ps clock | 55 misses at SS, 4 at FF | r04 |
-| Clock trunk layers | M6 and M7 only | not yet measured on the routed design | |
-| Router DRC | none | 0 | r05 |
-| Equivalence, routed netlist to RTL | proved | proved in 12 s | r05 |
-| Placed cells | about 82,000 (estimate) | 140,948 | r04 |
-| Outline | height 1.5 x width, 66% start | 220.158 x 330.210 um, 65.9% start | r05 |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30 (pending), 17 of 20 | r05 CI |
-| Coverage | 90% lines and branches | 100%, 100% | r05 CI |
+| Setup, every mode, with aging | met | +20.7 ps at SS | r07, flow check on extracted routes |
+| Hold, every mode, with aging | met | +5.1 ps at SS and at FF | r07, flow check on extracted routes |
+| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs, met within the setup figure | r07 |
+| Latency | at most 13 cycles | 12 | bench `workload`, r07 CI |
+| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r07 CI |
+| SLVT share | at most 25% of cells | 8.6% | r07, own check |
+| Hold buffers | under 7% of cell area | 4.91% | r07, own check |
+| Static IR drop | 2.5% per rail | 0.59% VDD, 0.66% VSS | r06, whole sign-off |
+| Memory power against the IR figure | 2.5 mW a memory | 3.91 to 3.97 mW, so the IR run is not optimistic | r06, own check |
+| Maximum transition | 80 ps data, 60 ps clock | **441 pins over at SS** (pending) | r07, own count |
+| Memory clock lead at FF | at least 45 ps (plan) | **34.4 ps** (pending) | r07, own check |
+| Clock trunk layers | M6 and M7 only | not yet measured on a routed design | |
+| Router DRC, LVS | none, pass | 0 markers; LVS pass | r07; r06 |
+| Equivalence, routed netlist to RTL | proved | proved in 16 s | r07 CI |
+| Mutants | 26 of 30, 14 of 20 | **24 of 30** (pending), 17 of 20 | r07 CI |
+| Coverage | 90% lines and branches | 100%, 100% | r07 CI |
+| Placed cells | about 82,000 (estimate) | 141,770 | r07 |
+| Outline | height 1.5 x width, 66% start | 220.158 x 330.210 um, 65.9% start | frozen at 51e5d5e |
 
-Figures come from commit f8b2535. The whole sign-off run has not passed, and
-every open item stands in [signoff/pending](signoff/pending).
+Figures come from commit 3e97460 (run r07) unless the source names r06, the
+whole sign-off run on the design of commit f8b2535. No whole sign-off run has
+passed, and every open item stands in [signoff/pending](signoff/pending).
 
 Documents
 ---------
