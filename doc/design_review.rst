@@ -92,7 +92,8 @@ on the revised plan. Bench runs are named by their ``+test`` argument.
      - Serious
      - 250 mW in the plan, source points no more than 50 um apart, IR from
        the first floorplan
-     - IR estimate at the floorplan, sign-off ``ir``, memory power script
+     - IR estimate at the floorplan, sign-off ``ir`` (0.59% and 0.66% in
+       run r06), memory power script (3.91 to 3.97 mW a memory)
    * - 13
      - The stage budget assumed 55 ps of clock to output, not 88 to 96
      - Moderate
@@ -108,7 +109,8 @@ on the revised plan. Bench runs are named by their ``+test`` argument.
      - The early memory clock shrinks to 22 to 33 ps at FF
      - Minor
      - The offset is set at FF, at least 45 ps
-     - Hold at FF into the memories, hold-buffer area script
+     - Hold at FF into the memories, hold-buffer area script, clock check
+       script. Open: the lead at FF is 34.4 ps in run r07
    * - 16
      - A header that matched a locator entry before its change hits a
        session written for the entry's replacement
@@ -125,8 +127,8 @@ on the revised plan. Bench runs are named by their ``+test`` argument.
        overlay, so the sign-off command's setup and hold in both modes and
        corners carry OCV and aging, and its transition check holds clock
        nets to the overlay's 60 ps
-     - Sign-off ``slack``, ``electrical`` and ``clocks`` in the whole run
-       (not yet run on a routed design)
+     - Sign-off ``slack`` and ``electrical`` in the whole run r06, which
+       found the FF hold and scan-enable slew misses that r07 repairs
    * - 18
      - A routing header of another type in front of the inner packet is
        stripped as if it were absent
