@@ -50,6 +50,20 @@ in 16 minutes::
      - 13,695
      - 441
 
+`make final` and the clock wire report then ran on the same clone. Wire in um
+by kind and layer::
+
+    kind      M1       M2       M3       M4       M5       M6       M7
+    pin      0.0      0.0      0.0      0.0      0.1      1.3     91.3
+    trunk    0.0     49.5     46.6     93.7    115.7  12202.9  13736.5
+    leaf     0.0  11456.7  12748.3   3091.1    258.0      0.0      0.0
+
+    0 trunk nets with wire below M6 beyond pin access
+
+The 305 um of trunk wire below M6 is the vias' landing at the pins of 745
+trunk nets. Note that this report prints no verdict of its own, and make's
+hand-off target reads its last line.
+
 The whole sign-off has not run on r07. Its clock-gate test-enable slews stay
 open, and the memory clock lead at FF is still about 34 ps against 45. A trial
 that clocked the far memories earlier reached 57.7 ps at FF after the tree but

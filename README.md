@@ -10,7 +10,7 @@ AHB-Lite. The block is flat, with 24 single-port memories.
 
 ![Layout](runs/layout.png)
 
-The design is **not signed off**. The table below gives where it stands.
+The design is **not signed off**: the whole sign-off run has not given SIGNOFF PASS. The table below gives where it stands.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The design is **not signed off**. The table below gives where it stands.
 | Memory power against the IR figure | 2.5 mW a memory | 3.91 to 3.97 mW, so the IR run is not optimistic | r06, own check |
 | Maximum transition | 80 ps data, 60 ps clock | **441 pins over at SS** (pending) | r07, own count |
 | Memory clock lead at FF | at least 45 ps (plan) | **34.4 ps** (pending) | r07, own check |
-| Clock trunk layers | M6 and M7 only | not yet measured on a routed design | |
+| Clock trunk layers | M6 and M7 only beyond pin access | 0 trunk nets below M6 beyond pin access (25,939 um on M6 and M7, 305 um below at pins) | r07, clock wire report |
 | Router DRC, LVS | none, pass | 0 markers; LVS pass | r07; r06 |
 | Equivalence, routed netlist to RTL | proved | proved in 16 s | r07 CI |
 | Mutants | 26 of 30, 14 of 20 | **24 of 30** (pending), 17 of 20 | r07 CI |
