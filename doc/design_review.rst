@@ -110,7 +110,7 @@ on the revised plan. Bench runs are named by their ``+test`` argument.
      - Minor
      - The offset is set at FF, at least 45 ps
      - Hold at FF into the memories, hold-buffer area script, clock check
-       script. Open: the lead at FF is 34.4 ps in run r07
+       script. Open: the memories are clocked only 34.4 ps early at FF in run r07
    * - 16
      - A header that matched a locator entry before its change hits a
        session written for the entry's replacement
