@@ -71,9 +71,10 @@ dict for {layer ohms} $ir_ohms {
 }
 
 # SOURCES
-# Each rail is fed at pad-wide points on its M9 straps, on a grid no coarser than the
+# Each rail is fed at pad-wide places on its M9 straps, on a grid no coarser than the
 # chip's bump pitch. The two rails' grids are offset by half a pitch in both directions,
-# as bumps of alternate nets are. A point is the square of its strap's width.
+# as bumps of alternate nets are. A pad feeds every strap of its net that it covers, at
+# points one strap pitch apart along the strap.
 proc strap_centres {net} {
     set centres {}
     foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -90,23 +91,33 @@ set width [um [$die xMax]]
 set height [um [$die yMax]]
 set columns [expr {int(ceil($width / $source_pitch))}]
 set rows [expr {int(ceil($height / $source_pitch))}]
+set half_pad [expr {$source_pad / 2.0}]
+set step [dict get $m9_strap pitch]
 set sources {}
 foreach net {VDD VSS} shift {0.25 0.75} {
     set straps [strap_centres $net]
     set points {}
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {($column + $shift) * $width / $columns}]
-        set nearest [lindex $straps 0]
+        set x [expr {min(max($x, $half_pad), $width - $half_pad)}]
+        set covered {}
         foreach strap $straps {
-            if {abs([lindex $strap 0] - $x) < abs([lindex $nearest 0] - $x)} {
-                set nearest $strap
+            if {abs([lindex $strap 0] - $x) <= $half_pad} {
+                lappend covered $strap
             }
         }
+        if {![llength $covered]} {
+            error "no $net strap on M9 under the pad at x $x"
+        }
         for {set row 0} {$row < $rows} {incr row} {
-            lassign $nearest strap_x strap_width
             set y [expr {($row + $shift) * $height / $rows}]
-            set y [expr {min(max($y, $strap_width / 2), $height - $strap_width / 2)}]
-            lappend points [list $strap_x $y $strap_width]
+            set y [expr {min(max($y, $half_pad), $height - $half_pad)}]
+            foreach strap $covered {
+                lassign $strap strap_x strap_width
+                for {set along [expr {$y - $half_pad + $step / 2.0}]} {$along < $y + $half_pad} {set along [expr {$along + $step}]} {
+                    lappend points [list $strap_x $along $strap_width]
+                }
+            }
         }
     }
     dict set sources $net $points

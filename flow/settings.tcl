@@ -38,7 +38,9 @@ set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
-set m9_strap {width 8.0 spacing 1.0 pitch 18.0 offset 1.0}
+# M9 takes at most 2 um of width (rule M9.W.5), so a pad lands on several straps.
+set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
+set source_pad 16.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
