@@ -88,3 +88,13 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      - 0
      - 141,770
      - 74.3%
+   * - `r08 <r08_m9_width.rst>`_
+     - 43c16ad
+     - Hold ECO after routing, in CI
+     - +14.0
+     - 0
+     - +5.1 (SS), +5.2 (FF)
+     - As r04
+     - 0
+     -
+     -

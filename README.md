@@ -21,12 +21,12 @@ The design is **not signed off**: the whole sign-off run has not given SIGNOFF P
 | Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r07 CI |
 | SLVT share | at most 25% of cells | 8.6% | r07, own check |
 | Hold buffers | under 7% of cell area | 4.91% | r07, own check |
-| Static IR drop | 2.5% per rail | 0.59% VDD, 0.66% VSS | r06, whole sign-off |
+| Static IR drop | 2.5% per rail | 0.59% VDD, 0.66% VSS with the 8 um M9 straps; own estimate 0.91% and 1.31% with the 2 um straps | r06 whole sign-off; r08 estimate |
 | Memory power against the IR figure | 2.5 mW a memory | 3.91 to 3.97 mW, so the IR run is not optimistic | r06, own check |
 | Maximum transition | 80 ps data, 60 ps clock | **441 pins over at SS** (pending) | r07, own count |
 | Memory clock lead at FF | at least 45 ps (plan) | **34.4 ps** (pending) | r07, own check |
 | Clock trunk layers | M6 and M7 only beyond pin access | 0 trunk nets below M6 beyond pin access (25,939 um on M6 and M7, 305 um below at pins) | r07, clock wire report |
-| Router DRC, LVS | none, pass | 0 markers; LVS pass | r07; r06 |
+| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck: 23 M9 width markers, fixed in r08 but not rechecked; LVS pass | r07; r06, r08; r06 |
 | Equivalence, routed netlist to RTL | proved | proved in 16 s | r07 CI |
 | Mutants | 26 of 30, 14 of 20 | **24 of 30** (pending), 17 of 20 | r07 CI |
 | Coverage | 90% lines and branches | 100%, 100% | r07 CI |
@@ -34,7 +34,9 @@ The design is **not signed off**: the whole sign-off run has not given SIGNOFF P
 | Outline | height 1.5 x width, 66% start | 220.158 x 330.210 um, 65.9% start | frozen at 51e5d5e |
 
 Figures come from commit 3e97460 (run r07) unless the source names r06, the
-whole sign-off run on the design of commit f8b2535. No whole sign-off run has
+whole sign-off run on the design of commit f8b2535, or r08, the narrower M9
+straps of commit 43c16ad. The CI run of r08 passed with setup at SS +14.0 ps
+and hold +5.1 ps at SS and +5.2 ps at FF, 0 router markers. No whole sign-off run has
 passed, and every open item stands in [signoff/pending](signoff/pending).
 
 Documents
