@@ -34,6 +34,6 @@ again. CI on a clean clone of commit 43c16ad passed in 17 minutes::
     pass  hold slack at SS 5.1 ps
     pass  hold slack at FF 5.2 ps
 
-Setup at SS moved from +20.7 to +14.0 ps against r07, through the repair after
-routing, which sees the new M8 and M9 vias. The deck and the sign-off IR check
+Setup at SS moved from +20.7 to +14.0 ps against r07. We have not traced which
+paths moved. The deck and the sign-off IR check
 have not yet run on the new grid.

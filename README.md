@@ -14,8 +14,8 @@ The design is **not signed off**: the whole sign-off run has not given SIGNOFF P
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup, every mode, with aging | met | +20.7 ps at SS | r07, flow check on extracted routes |
-| Hold, every mode, with aging | met | +5.1 ps at SS and at FF | r07, flow check on extracted routes |
+| Setup, every mode, with aging | met | +14.0 ps at SS | r08, flow check on extracted routes |
+| Hold, every mode, with aging | met | +5.1 ps at SS, +5.2 ps at FF | r08, flow check on extracted routes |
 | Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs, met within the setup figure | r07 |
 | Latency | at most 13 cycles | 12 | bench `workload`, r07 CI |
 | Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r07 CI |
