@@ -250,7 +250,7 @@ HANDOFF_VIEWS := $(HANDOFF)/emap.gds $(HANDOFF)/emap.def $(HANDOFF)/emap.lef $(H
 	$(HANDOFF)/emap_overlay.tcl $(HANDOFF)/clock_wires.txt
 
 handoff: $(HANDOFF_VIEWS)
-	@grep -q '^0 trunk nets' $(HANDOFF)/clock_wires.txt || { grep FLAG $(HANDOFF)/clock_wires.txt | head; exit 1; }
+	@grep '^PASS  ' $(HANDOFF)/clock_wires.txt || { grep -E '^(FLAG|FAIL)' $(HANDOFF)/clock_wires.txt | head; exit 1; }
 
 $(HANDOFF)/emap.gds $(HANDOFF)/emap.def $(HANDOFF)/emap.v $(HANDOFF)/emap.spef: $(HANDOFF)/%: $(FINAL)/% $(FINAL)/emap.gds
 	@mkdir -p $(@D)

@@ -3,16 +3,17 @@
 # open, for example OWN_DB=build/emap/9_1_global_route.odb.
 OWN_DB ?= $(BUILD)/final/emap.odb
 OWN_START_DB ?= $(BUILD)/6_1_scan_swap.odb
+OWN_DEF ?= $(BUILD)/final/emap.def
 OWN_POWER ?=
 OWN_WORK := build/own
 OWN_RUN = sh tools/layout_check.sh
 OWN_FIGURES = grep -E '^(PASS|FAIL|INFO|Error)'
-OWN_CHECKS := utilization-check vt-check hold-area-check clock-check memory-power-check scan-check
+OWN_CHECKS := utilization-check vt-check hold-area-check clock-check memory-power-check scan-check clock-wire-check
 
 # own_input FILE: fails the check at once when its input is missing.
 own_input = @test -f $(1) || { echo "FAIL  no input at $(1)"; exit 1; }
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks own-selftest $(OWN_CHECKS)
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
@@ -62,3 +63,18 @@ memory-power-check:
 # SCAN SHIFT
 scan-check:
 	@SCAN_WORK=$(OWN_WORK)/scan SCAN_FLOW_REPORT=$(BUILD)/reports/scan_chains.txt sh scripts/scan_check.sh $(OWN_DB)
+
+# CLOCK WIRES
+# The DEF must be written from the same database, which names the trunk nets.
+clock-wire-check:
+	$(call own_input,$(OVERLAY))
+	$(call own_input,$(OWN_DB))
+	$(call own_input,$(OWN_DEF))
+	@mkdir -p $(OWN_WORK)
+	@EMAP_IN=$(OWN_DB) EMAP_DEF=$(OWN_DEF) EMAP_OUT=$(OWN_WORK)/clock_wires.txt $(OWN_RUN) flow/clock_wires.tcl 2>&1 | tee $(OWN_WORK)/clock_wires.log | $(OWN_FIGURES)
+
+# SELF-TEST
+# Every check above runs once on a copy of its input that is broken on purpose, and must fail.
+own-selftest:
+	@SELFTEST_DB=$(OWN_DB) SELFTEST_START_DB=$(OWN_START_DB) SELFTEST_DEF=$(OWN_DEF) SELFTEST_POWER=$(OWN_POWER) \
+		SELFTEST_WORK=$(OWN_WORK)/selftest SELFTEST_CHECKS="$(OWN_CHECKS)" sh tests/own/run.sh

@@ -18,21 +18,35 @@ foreach {name nets} [list pin $pin_nets trunk $trunk_nets leaf $leaf_nets] {
 
 # WIRE BY LAYER FROM THE DEF
 # Each routed segment runs from point to point on one layer. Vias and patches add no length.
-set channel [open $::env(EMAP_DEF) r]
+set def_file $::env(EMAP_DEF)
+set channel [open $def_file r]
 set text [read $channel]
 close $channel
-regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units
+if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units]} {
+    error "$def_file has no distance units"
+}
 set start [string first "\nNETS " $text]
 set stop [string first "\nEND NETS" $text $start]
+if {$start < 0 || $stop < 0} {
+    error "$def_file has no NETS section"
+}
 set length {}
+set routed {}
 foreach statement [split [string range $text $start $stop] ";"] {
     if {![regexp {^\s*-\s+(\S+)} $statement -> net_name]} continue
     set net_name [string map {\\ {}} $net_name]
     if {![dict exists $kind $net_name]} continue
+    dict set routed $net_name 0
     regsub -all {\s(ROUTED|NEW|FIXED|COVER)\s} $statement "\n\\1 " statement
     foreach segment [split $statement \n] {
         if {![regexp {^(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $segment -> layer]} continue
+        dict incr routed $net_name
         if {[string match *RECT* $segment]} continue
+        # DEF lets a wire go on past a via on the via's other layer. The router writes one
+        # segment a line, so such a wire is refused rather than charged to the wrong layer.
+        if {[regexp {\)\s*[A-Za-z_]\S*\s*\(} $segment]} {
+            error "$net_name goes on past a via in $def_file, which is not read: [string trim $segment]"
+        }
         set points [regexp -all -inline {\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)} $segment]
         set last {}
         foreach {- x y} $points {
@@ -47,6 +61,20 @@ foreach statement [split [string range $text $start $stop] ";"] {
     }
 }
 
+# Every clock net of the database must be routed in the DEF, or its wire would count as none.
+set unrouted {}
+foreach net_name [dict keys $kind] {
+    if {![dict exists $routed $net_name] || [dict get $routed $net_name] == 0} {
+        lappend unrouted $net_name
+    }
+}
+if {[llength $unrouted]} {
+    error "[llength $unrouted] clock nets have no route in $def_file, such as [lrange $unrouted 0 4]"
+}
+if {![llength $trunk_nets]} {
+    error "no clock trunk net found in $::env(EMAP_IN)"
+}
+
 # REPORT
 # Trunk wire below the trunk layers is flagged beyond the allowance for pin access at each
 # of the net's terminals. The net from the pin to the root is held to the pin's layer alike.
@@ -58,6 +86,7 @@ foreach layer $layers {
 }
 set totals {}
 set flagged {}
+set low_total 0.0
 dict for {net_name net_kind} $kind {
     set low 0.0
     if {[dict exists $length $net_name]} {
@@ -69,6 +98,7 @@ dict for {net_name net_kind} $kind {
             }
         }
     }
+    set low_total [expr {$low_total + $low}]
     set allowance [expr {$clock_pin_access * [dict get $terminals $net_name]}]
     if {$net_kind ne "leaf" && $low > $allowance} {
         lappend flagged [format "%-40s %-6s %8.1f um below its layers, allowance %.1f um" $net_name $net_kind $low $allowance]
@@ -89,5 +119,15 @@ puts $out [format "%d pin, %d trunk and %d leaf nets, wire in um" [llength $pin_
 puts $out "[llength $flagged] trunk nets with wire below [lindex $::clock_trunk_layers 0] beyond pin access"
 foreach line $flagged {
     puts $out "FLAG  $line"
+    puts "FLAG  $line"
 }
+
+# VERDICT
+set ok [expr {[llength $flagged] == 0}]
+set verdict [format "%s  %d of %d clock pin and trunk nets in %s with wire below %s beyond pin access, %.1f um off their layers in all, %.1f um allowed a terminal" \
+    [expr {$ok ? "PASS" : "FAIL"}] [llength $flagged] [expr {[llength $pin_nets] + [llength $trunk_nets]}] [file tail $def_file] \
+    [lindex $::clock_trunk_layers 0] $low_total $clock_pin_access]
+puts $out $verdict
 close $out
+puts $verdict
+exit [expr {!$ok}]

@@ -64,7 +64,10 @@ mutants), the flow at full size through detailed routing with its checks,
 the early sign-off check on the placed design, the floorplan and scan check,
 and the equivalence proof of the last netlist. `make signoff` rebuilds every
 stage from a clean checkout to GDS and runs the whole sign-off and the
-project's own checks. `make handoff` builds the hand-off views.
+project's own checks. `make own-checks` runs those checks alone on the final
+database, and `make own-selftest` runs each of them once on a copy of its
+input that is broken on purpose, which it must fail. `make handoff` builds
+the hand-off views.
 
 Tools needed: the `signoff` command, which is the project's sign-off, and the
 synthesis, layout, simulation and equivalence tools named in
