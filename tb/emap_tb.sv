@@ -7,6 +7,7 @@ module emap_tb;
   localparam int LATENCY = 12;
   localparam int CLEAR_CYCLES = 256;
   localparam int CLAIM_REACH = 10;          // last input edge offset at which a header can read the sessions
+  localparam int PAIR_LEAD = 8;             // clk_ahb cycles of hit pairs ahead of a counter read
 
   // AHB MAP
   localparam logic [15:0] ADDR_DATA       = 16'h0000;
@@ -612,6 +613,60 @@ module emap_tb;
       if (64'(value) < low_bound || 64'(value) > high_bound)
         fail($sformatf("%s_COUNT[%0d] read %0d under traffic, outside %0d to %0d", miss ? "MISS" : "HIT",
                        locator, value, low_bound, high_bound));
+    endtask
+
+    // The lanes are drained with the hit count of focus_locator at exactly count.
+    task fill_hits(logic [63:0] count);
+      drain();
+      for (logic [63:0] queued = hit_count[focus_locator]; queued < count; queued += 2) begin
+        while (feed[0].size() >= 16) @(negedge clk_core);
+        push_header(0, random_header(MIX_FOCUS));
+        if (queued + 1 < count) push_header(1, random_header(MIX_FOCUS));
+        else push_idle(1);
+      end
+      drain();
+      if (hit_count[focus_locator] != count)
+        fail($sformatf("bench filled HIT_COUNT[%0d] to %0d, meant %0d", focus_locator, hit_count[focus_locator], count));
+    endtask
+
+    // The next clk_ahb rising edge falls near a clk_core falling edge, half a cycle from
+    // the edges that sample it. Reads started here cross into the core in the same
+    // number of cycles, whatever the phase of the two clocks.
+    task align_ahb();
+      real phase;
+      do begin
+        @(negedge clk_ahb);
+        phase = ($realtime + 1.0) / period_ns;
+        phase = phase - $floor(phase);
+      end while (phase > 0.15 && phase < 0.85);
+    endtask
+
+    // Both lanes hit focus_locator in every cycle from an aligned clk_ahb edge on, and the
+    // counter is read PAIR_LEAD clk_ahb cycles later. The value read is then the start
+    // count plus two for each pair counted at the snapshot.
+    task read_under_pairs(logic [63:0] start_count, int pairs, output logic [47:0] value);
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] low_bound;
+      fill_hits(start_count);
+      align_ahb();
+      fork
+        for (int i = 0; i < pairs; i++) begin
+          push_header(0, random_header(MIX_FOCUS));
+          push_header(1, random_header(MIX_FOCUS));
+        end
+        begin
+          repeat (PAIR_LEAD - 1) @(negedge clk_ahb);
+          low_bound = hit_count[focus_locator];
+          ahb_read(ADDR_HIT_COUNT + 16'(4 * focus_locator), low);
+        end
+      join
+      ahb_read(ADDR_COUNT_HI, high);
+      value = {high[15:0], low};
+      drain();
+      if (64'(value) < low_bound || 64'(value) > hit_count[focus_locator])
+        fail($sformatf("HIT_COUNT[%0d] read %0d under paired hits, outside %0d to %0d", focus_locator, value,
+                       low_bound, hit_count[focus_locator]));
     endtask
 
     // STAGING AND COMMIT
@@ -1640,6 +1695,35 @@ module emap_tb;
       join
       drain();
       wait_queue_empty();
+
+      // COUNTER CARRY AT FULL RATE
+      // The carry out of the low 12 bits of a counter is still on its way for a cycle
+      // after they wrap. A first read away from a wrap finds how many hit pairs its
+      // snapshot counts. Each later read starts just below a multiple of 4,096, so that
+      // the pair which reaches it is counted from two cycles before that snapshot to two
+      // after.
+      begin
+        logic [47:0] value;
+        logic [63:0] start;
+        logic [63:0] crossing;
+        int          snapshot_pairs;
+        focus_locator = 9;
+        for (int i = 0; i < 2; i++) add_session(9, random_argument(9), random_list(), i == 1);
+        wait_queue_empty();
+        drain();
+        start = hit_count[9];
+        read_under_pairs(start, 64, value);
+        snapshot_pairs = int'((64'(value) - start) / 2);
+        crossing = (hit_count[9] / 4096 + 1) * 4096;
+        for (int shift = -2; shift <= 2; shift++) begin
+          int pairs = snapshot_pairs + shift;
+          if (pairs < 1) continue;
+          while (crossing < hit_count[9] + 2 * pairs) crossing += 4096;
+          read_under_pairs(crossing - 2 * pairs, pairs + 24, value);
+          crossing += 4096;
+        end
+      end
+
       traffic(300, 90, 90, MIX_RANDOM);
       drain();
       check_counters_quiet(0, 15);
