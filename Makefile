@@ -60,7 +60,7 @@ define run_timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; cat $(LOGS)/$(1).time
 endef
 
-.PHONY: all synth overlay place placed_report ir check cts_report congestion route eco_hold route_report final ci-flow handoff clean FORCE
+.PHONY: all synth overlay place placed_report ir check cts_report congestion route eco_hold eco_slew route_report final ci-flow handoff clean FORCE
 all: place
 
 # OVERLAY
@@ -209,6 +209,15 @@ $(REPORTS)/eco_hold.room.txt: $(REPORTS)/eco_hold.ends.txt $(ECO_HOLD_INPUTS) fl
 
 $(BUILD)/9_5_eco_hold.odb: $(REPORTS)/eco_hold.room.txt $(ECO_HOLD_INPUTS) flow/eco_hold.tcl
 	$(call run_timed,9_5_eco_hold,EMAP_IN=$(BUILD)/9_4_route_repair.odb EMAP_ROOM=$< EMAP_OUT=$@ SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(LAYOUT_RUN) flow/eco_hold.tcl)
+
+# TRANSITION ECO ON THE ROUTES
+# A trial stage, not yet in the chain to the final database: drivers of the pins over the
+# transition limits at SS, with the case on scan_en lifted, take stronger cells of their own
+# kind, and a driver at its strongest gets a buffer halfway along its wire.
+eco_slew: $(BUILD)/9_6_eco_slew.odb
+
+$(BUILD)/9_6_eco_slew.odb: $(BUILD)/9_5_eco_hold.odb $(STAGE_SCRIPTS) $(TIMED) flow/eco_slew.tcl
+	$(call run_timed,9_6_eco_slew,EMAP_IN=$< EMAP_OUT=$@ $(LAYOUT_RUN) flow/eco_slew.tcl)
 
 # TIMING OF THE FINAL DATABASE
 # Setup at SS and hold at both corners on the extracted parasitics, with the memories'

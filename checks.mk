@@ -81,5 +81,8 @@ signoff:
 	$(MAKE) final
 	$(MAKE) -k signoff-full signoff-checks
 
+# SIGNOFF_ARGS adds options, for example SIGNOFF_ARGS="-j 4 --record" to renew runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-full:
-	$(call signoff_run,build/signoff-full,)
+	$(call signoff_run,build/signoff-full,$(SIGNOFF_ARGS))

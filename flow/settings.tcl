@@ -122,6 +122,13 @@ set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_hold_setup_cost 30.0
 set eco_hold_rounds 3
 
+# TRANSITION ECO ON THE ROUTES
+# A driver is sized for its worst pin to reach this share of the limit, since a resized
+# cell's neighbours move and its routes change.
+set eco_slew_aim 0.85
+set eco_slew_rounds 4
+set eco_slew_split_cell BUFx8
+
 # ROUTING AND FILL
 set route_time_limit 780
 set route_repair_rounds 3

@@ -98,3 +98,23 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      - 0
      -
      -
+   * - `r09 <r09_whole_signoff.rst>`_
+     - 8e0da1f
+     - Whole sign-off, recorded
+     - +30.8 (sign-off), +14.0 (flow)
+     - 0
+     - +3.4 (sign-off)
+     - Router checker clean
+     - 0
+     -
+     -
+   * - `r10 <r10_transition_eco_trial.rst>`_
+     - 8e0da1f and the trial stage
+     - Transition ECO trial on r09's routes
+     - +17.7
+     - 0
+     - +1.1 (SS)
+     - As r09
+     - 0
+     -
+     -

@@ -1,0 +1,171 @@
+source flow/common.tcl
+load_stage
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_after_tree
+
+# CLOCK ROUTING LAYERS
+lassign [clock_nets] clock_pin_nets clock_trunk_nets clock_leaf_nets
+hook clock_layers
+
+# TRANSITION ECO ON THE ROUTES
+# Sign-off holds every pin to the transition limits at every corner and in both modes,
+# constant or not, so the case on scan_en is lifted here. The repairs before this stage
+# see the scan-enable tree as constant and leave it weak, and the routed wires come out
+# slower than their estimates. The pins over the limit at SS sit mostly on nets whose
+# driver is too weak for its load: the driver's own output slew is near the worst pin's.
+# Each such driver takes the smallest cell of its own kind and threshold voltage whose
+# drive covers the worst pin's slew over the aim, so that no cell is added, and the
+# design's function and its Vt mix stay as they were.
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+# The drive strength that a cell's name gives: BUFx12f 12, CKINVDCx5p33 5.33, ICGx4DC 4.
+proc drive_of {name} {
+    if {![regexp {^([A-Z]+)x(\d+)(p(\d+))?([a-zA-Z]*)_ASAP7_75t_(\w+)$} $name -> kind whole - part suffix vt]} {
+        return {}
+    }
+    set strength [expr {$whole + ($part eq "" ? 0.0 : "0.$part")}]
+    # The f variants of a buffer are the same kind; a clock gate's DC variants are not.
+    set class [expr {$kind eq "BUF" ? "" : $suffix}]
+    return [list $kind $class $vt $strength]
+}
+
+# Cells of each kind, class and Vt that the repair may use, by strength.
+set sizes {}
+foreach cell [get_lib_cells *] {
+    set name [get_name $cell]
+    set drive [drive_of $name]
+    if {![llength $drive] || [get_property $cell dont_use]} continue
+    lassign $drive kind class vt strength
+    dict lappend sizes "$kind/$class/$vt" [list $strength $name]
+}
+
+# The stronger cell for a driver whose worst pin needs its drive raised by ratio.
+proc stronger {master ratio} {
+    lassign [drive_of $master] kind class vt strength
+    set key "$kind/$class/$vt"
+    if {![dict exists $::sizes $key]} {
+        return {}
+    }
+    set choice {}
+    foreach size [lsort -real -index 0 [dict get $::sizes $key]] {
+        lassign $size candidate name
+        if {$candidate <= $strength} continue
+        set choice $name
+        if {$candidate >= $strength * $ratio} break
+    }
+    return $choice
+}
+
+set log [open $reports/eco_slew.cells.txt w]
+set split {}
+for {set round 1} {1} {incr round} {
+    set spef $reports/eco_slew.SS.spef
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+
+    # The pins over their limits, by the net that drives them.
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 4}
+    set over 0
+    set nets {}
+    set loads {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
+        incr over
+        set pin [sta::sta_to_db_pin [get_pins $name]]
+        if {$pin eq "NULL"} {
+            puts $log "  port    $name [format %.1f $slew] ps, left"
+            continue
+        }
+        set net [$pin getNet]
+        set key [$net getName]
+        set ratio [expr {$slew / ($limit * $eco_slew_aim)}]
+        if {![dict exists $nets $key] || $ratio > [dict get $nets $key]} {
+            dict set nets $key $ratio
+        }
+        if {[$pin isInputSignal]} {
+            dict lappend loads $key $name
+        }
+    }
+    puts $log [format "round %d: %d pins over their transition limits at SS on %d nets" $round $over [dict size $nets]]
+    if {!$over || $round > $eco_slew_rounds} break
+
+    # STRONGER DRIVERS
+    # Every wire on the resized cell's pins is dropped, because the router must join the
+    # cell's new pins.
+    set changed 0
+    global_route -start_incremental
+    dict for {key ratio} $nets {
+        set net [$block findNet $key]
+        set iterm [driver $net]
+        if {$iterm eq "NULL"} {
+            puts $log "  no driver on $key, left"
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set choice [stronger $master $ratio]
+        if {$choice eq ""} {
+            # WIRE-LIMITED NETS
+            # A driver at its strongest kind still too slow drives a long wire. A buffer
+            # halfway between it and the pins over the limit takes those pins, so that each
+            # half of the wire carries about a quarter of the whole wire's delay.
+            if {[dict exists $split $key] || ![dict exists $loads $key]} {
+                puts $log [format "  %-40s %-26s needs %.2f times its drive and has no stronger cell, left" [$inst getName] $master $ratio]
+                continue
+            }
+            lassign [drive_of $master] kind class vt strength
+            set far [dict get $loads $key]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach name $far {
+                lassign [center [[sta::sta_to_db_pin [get_pins $name]] getInst]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            lassign [center $inst] x y
+            set x [expr {($x + $sum_x / [llength $far]) / 2}]
+            set y [expr {($y + $sum_y / [llength $far]) / 2}]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set cell [insert_buffer -buffer_cell ${eco_slew_split_cell}_ASAP7_75t_$vt -load_pins [get_pins $far] \
+                -location [list $x $y] -buffer_name slew_eco -net_name slew_eco_net]
+            dict set split $key 1
+            incr changed
+            puts $log [format "  %-40s %-26s splits %s at (%.1f, %.1f) for %d pins, %.2f times over the aim" \
+                [$cell getName] [[$cell getMaster] getName] $key $x $y [llength $far] $ratio]
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set pin_net [$pin getNet]
+            if {$pin_net ne "NULL" && ![$pin_net isSpecial] && [$pin_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$pin_net getWire]
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $choice]
+        incr changed
+        puts $log [format "  %-40s %-26s to %-26s for %.2f times its drive on %s" [$inst getName] $master $choice $ratio $key]
+    }
+    if {!$changed} break
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_slew.route.drc.rpt -droute_time_limit $route_repair_time_limit \
+        -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer
+}
+close $log
+
+# ROUTED TIMING AT SS, the case on scan_en set again as the mode has it.
+set_case_analysis 0 [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_slew.SS.electrical.txt
+report_worst_slack -max -digits 1 > $reports/eco_slew.SS.slack.txt
+report_worst_slack -min -digits 1 >> $reports/eco_slew.SS.slack.txt
+report_tns -digits 1 >> $reports/eco_slew.SS.slack.txt
+
+save_stage
