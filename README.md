@@ -14,30 +14,33 @@ The design is **not signed off**: the whole sign-off run has not given SIGNOFF P
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup, every mode, with aging | met | +14.0 ps at SS | r08, flow check on extracted routes |
-| Hold, every mode, with aging | met | +5.1 ps at SS, +5.2 ps at FF | r08, flow check on extracted routes |
-| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs, met within the setup figure | r07 |
-| Latency | at most 13 cycles | 12 | bench `workload`, r07 CI |
-| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r07 CI |
-| SLVT share | at most 25% of cells | 8.6% | r07, own check |
-| Hold buffers | under 7% of cell area | 4.91% | r07, own check |
-| Static IR drop | 2.5% per rail | 0.59% VDD, 0.66% VSS with the 8 um M9 straps; own estimate 0.91% and 1.31% with the 2 um straps | r06 whole sign-off; r08 estimate |
-| Memory power against the IR figure | 2.5 mW a memory | 3.91 to 3.97 mW, so the IR run is not optimistic | r06, own check |
-| Maximum transition | 80 ps data, 60 ps clock | **441 pins over at SS** (pending) | r07, own count |
-| Memory clock lead at FF | at least 45 ps (plan) | **34.4 ps** (pending) | r07, own check |
-| Clock trunk layers | M6 and M7 only beyond pin access | 0 trunk nets below M6 beyond pin access (25,939 um on M6 and M7, 305 um below at pins) | r07, clock wire report |
-| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck: 23 M9 width markers, fixed in r08 but not rechecked; LVS pass | r07; r06, r08; r06 |
-| Equivalence, routed netlist to RTL | proved | proved in 16 s | r07 CI |
-| Mutants | 26 of 30, 14 of 20 | **24 of 30** (pending), 17 of 20 | r07 CI |
-| Coverage | 90% lines and branches | 100%, 100% | r07 CI |
-| Placed cells | about 82,000 (estimate) | 141,770 | r07 |
-| Outline | height 1.5 x width, 66% start | 220.158 x 330.210 um, 65.9% start | frozen at 51e5d5e |
+| Setup, every mode, with aging | met | +30.8 ps (sign-off slack, 36 of 36 items); +14.0 ps at SS in the flow's own check | r09 |
+| Hold, every mode, with aging | met | +3.4 ps (sign-off slack); +5.1 ps at SS, +5.2 ps at FF in the flow's own check | r09 |
+| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs, met within the setup figure | r09 |
+| Latency | at most 13 cycles | 12 | bench `workload`, r09 |
+| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r09 |
+| SLVT share | at most 25% of cells | 8.6% | r09, own check |
+| Hold buffers | under 7% of cell area | 4.91% | r09, own check |
+| Static IR drop | 2.5% per rail | 0.63% VDD, 0.62% VSS | r09 |
+| Memory power against the IR figure | 2.5 mW a memory | at least 3.91 mW, so the IR run is not optimistic | r09, own check |
+| Maximum transition | 80 ps data, 60 ps clock | **388 pins over at SS, 6 at TT, 1 at FF** in each mode (pending); 2 at SS after the trial ECO of r10 | r09; r10 |
+| Memory clock lead at FF | at least 45 ps (plan) | **35.1 ps** (pending) | r09, own check |
+| Clock trunk layers | M6 and M7 only beyond pin access | 0 of 746 clock nets below M6 beyond pin access, 306.5 um off their layers at pins | r09, own check |
+| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck clean on the 157 windows that it ran; LVS pass | r09 |
+| Equivalence, routed netlist to RTL | proved | proved | r09 |
+| Mutants | 26 of 30, 14 of 20 | **25 of 30** (pending), 17 of 20 | r09 |
+| Coverage | 90% lines and branches | 100%, 100% | r09 |
+| Power | | 169.2 mW | r09 |
+| Synthesized cells | | 73,155 | r09 |
+| Outline | height 1.5 x width, 66% start | 220.158 x 330.210 um, 65.9% start; die = core | frozen at 51e5d5e |
 
-Figures come from commit 3e97460 (run r07) unless the source names r06, the
-whole sign-off run on the design of commit f8b2535, or r08, the narrower M9
-straps of commit 43c16ad. The CI run of r08 passed with setup at SS +14.0 ps
-and hold +5.1 ps at SS and +5.2 ps at FF, 0 router markers. No whole sign-off run has
-passed, and every open item stands in [signoff/pending](signoff/pending).
+Figures come from run r09, the whole sign-off (`make signoff`) on a clean
+build of commit 8e0da1f, with the verdict SIGNOFF FAIL: the deck's only
+failure was a pending row that nothing failed under, since removed, and the
+transition limits and the mutant score stay open. Run r10 is a trial of the
+transition ECO on r09's routed database, not yet in the chain to the final
+database. Every open item stands in [signoff/pending](signoff/pending), and
+[runs/](runs/) holds each run's record.
 
 Documents
 ---------
