@@ -2,7 +2,9 @@ r09: whole sign-off of the 2 um M9 straps
 =========================================
 
 ``make signoff SIGNOFF_ARGS="-j 4 --record"`` on a clean build of commit
-8e0da1f (the design of 43c16ad, the flow of abf106f), 8 layout threads. The
+8e0da1f (the design of 43c16ad, the flow of abf106f), 8 layout threads, with
+the pending list and the ``SIGNOFF_ARGS`` option that commit 1d71a97 then
+committed; neither is an input of any layout stage. The
 flow to GDS took 22 minutes and the sign-off command 71 minutes. The run wrote
 ``runs/signoff.csv``.
 

@@ -35,7 +35,7 @@ The design is **not signed off**: the whole sign-off run has not given SIGNOFF P
 | Outline | height 1.5 x width, 66% start | 220.158 x 330.210 um, 65.9% start; die = core | frozen at 51e5d5e |
 
 Figures come from run r09, the whole sign-off (`make signoff`) on a clean
-build of commit 8e0da1f, with the verdict SIGNOFF FAIL: the deck's only
+build of commit 8e0da1f with the pending list of commit 1d71a97, with the verdict SIGNOFF FAIL: the deck's only
 failure was a pending row that nothing failed under, since removed, and the
 transition limits and the mutant score stay open. Run r10 is a trial of the
 transition ECO on r09's routed database, not yet in the chain to the final
