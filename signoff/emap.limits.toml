@@ -66,3 +66,8 @@ min = 2800
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles: largest header-in to header-out latency seen
 max = 13
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # 220.158 x 330.210 um: 47,896 um2 of scan-inserted cells, taps and memories at 66%, height 1.5 x width
+max = 72700
