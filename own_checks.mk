@@ -75,6 +75,7 @@ clock-wire-check:
 
 # SELF-TEST
 # Every check above runs once on a copy of its input that is broken on purpose, and must fail.
+# The layout scripts that break the copies are in tests/cases/own.
 own-selftest:
 	@SELFTEST_DB=$(OWN_DB) SELFTEST_START_DB=$(OWN_START_DB) SELFTEST_DEF=$(OWN_DEF) SELFTEST_POWER=$(OWN_POWER) \
 		SELFTEST_WORK=$(OWN_WORK)/selftest SELFTEST_CHECKS="$(OWN_CHECKS)" sh tests/own/run.sh

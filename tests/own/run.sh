@@ -17,7 +17,7 @@ failed=""
 break_copy() {
   [ -f "$3" ] || { echo "no input at $3"; return 1; }
   rm -f "$4"
-  EMAP_IN=$3 EMAP_DEF=$def EMAP_OUT=$4 sh tools/layout_check.sh "tests/own/$2" > "$work/$1.input.log" 2>&1 \
+  EMAP_IN=$3 EMAP_DEF=$def EMAP_OUT=$4 sh tools/layout_check.sh "tests/cases/own/$2" > "$work/$1.input.log" 2>&1 \
     || { echo "$2 failed (see $work/$1.input.log)"; return 1; }
   [ -s "$4" ] || { echo "$2 wrote no $4"; return 1; }
   grep '^BROKEN' "$work/$1.input.log" || { echo "$2 did not say what it broke"; return 1; }

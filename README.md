@@ -69,7 +69,8 @@ and the equivalence proof of the last netlist. `make signoff` rebuilds every
 stage from a clean checkout to GDS and runs the whole sign-off and the
 project's own checks. `make own-checks` runs those checks alone on the final
 database, and `make own-selftest` runs each of them once on a copy of its
-input that is broken on purpose, which it must fail. `make handoff` builds
+input that is broken on purpose, which it must fail. The scripts that break
+those copies are test cases in `tests/cases/own/`. `make handoff` builds
 the hand-off views.
 
 Tools needed: the `signoff` command, which is the project's sign-off, and the
