@@ -7,7 +7,7 @@ start_database=${SELFTEST_START_DB:-build/emap/6_1_scan_swap.odb}
 def=${SELFTEST_DEF:-build/emap/final/emap.def}
 power=${SELFTEST_POWER:-$(ls -t build/signoff/*/power/instances.tsv build/signoff-*/power/instances.tsv 2>/dev/null | head -1)}
 checks=${SELFTEST_CHECKS:-utilization-check vt-check hold-area-check clock-check memory-power-check scan-check clock-wire-check}
-threads=4
+threads=${SELFTEST_THREADS:-4}
 export EMAP_THREADS=$threads
 mkdir -p "$work"
 failed=""
