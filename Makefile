@@ -60,7 +60,7 @@ define run_timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; cat $(LOGS)/$(1).time
 endef
 
-.PHONY: all synth overlay place placed_report ir check cts_report congestion route eco_hold eco_slew route_report final ci-flow handoff clean FORCE
+.PHONY: all synth overlay place placed_report ir check cts_report congestion route eco_hold eco_slew route_report final picture ci-flow handoff clean FORCE
 all: place
 
 # OVERLAY
@@ -242,8 +242,16 @@ $(FINAL)/emap.gds: $(BUILD)/10_final.odb flow/stream_gds.py
 	$(call run_timed,stream_gds,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(FINAL)/emap.def -rd top=$(TOP) \
 		-rd "cells=$(CELL_GDS)" -rd "lefs=$(STREAM_LEFS)" -rd "allow_empty=fakeram_" -rd out=$@ -r flow/stream_gds.py)
 
+# The display controls and highlights need the GUI, which runs offscreen. At 0.1 um a pixel
+# the cells are drawn one by one.
 $(FINAL)/emap.png: $(BUILD)/10_final.odb flow/picture.tcl
-	EMAP_DEF=$(FINAL)/emap.def EMAP_OUT=$@ EMAP_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	EMAP_DEF=$(FINAL)/emap.def EMAP_OUT=$@ EMAP_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# README PICTURE
+# The committed copy is scaled to the README's width and cut to 64 colours, which keeps it
+# near 60 KB.
+picture: $(FINAL)/emap.png
+	magick $< -scale 440x -dither None -colors 64 -strip PNG8:runs/layout.png
 
 # CI FLOW
 # The flow at full size through detailed routing, its repair and the hold ECO, held to its

@@ -118,3 +118,13 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      - 0
      -
      -
+
+Layout picture
+--------------
+
+The README's picture, ``layout.png``, is a copy of
+``build/emap/final/emap.png`` that ``make picture`` scales down after
+``make final``. The drawing is made by ``flow/picture.tcl``. The current copy
+comes from the final database of a build of commit d4641e4, whose layout
+stages are those of r09. Its flow report gives the same slack as r09, which
+is +14.0 ps for setup and +5.1 ps for hold at SS.

@@ -10,6 +10,12 @@ AHB-Lite. The block is flat, with 24 single-port memories.
 
 ![Layout](runs/layout.png)
 
+The placed cells are drawn without their signal wires. The session memories
+of rows N and S are teal and the list memories of row M purple. The
+registers of lane 0 (green) fill the band between rows N and M, and those of
+lane 1 (yellow) the band between rows M and S. Other cells are grey, and the
+pink lines are the M7 power straps.
+
 The design is **not signed off**: the whole sign-off run has not given SIGNOFF PASS. The table below gives where it stands.
 
 | Target | Requirement | Measured | Source |
@@ -75,6 +81,6 @@ the hand-off views.
 
 Tools needed: the `signoff` command, which is the project's sign-off, and the
 synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and
-the ASAP7 platform of OpenROAD-flow-scripts. `build/` may be a link to a
-folder elsewhere.
+[tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator,
+ImageMagick (for the README's picture) and the ASAP7 platform of
+OpenROAD-flow-scripts. `build/` may be a link to a folder elsewhere.
