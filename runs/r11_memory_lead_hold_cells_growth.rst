@@ -1,7 +1,7 @@
 r11: memory clock lead, hold cells and cell growth on the routed design
 =======================================================================
 
-Draft. We read the routed design of a development build of commit d4641e4
+We read the routed design of a development build of commit d4641e4
 (the flow and design of r09) to settle three open questions: what clock lead
 the memories really need, where the 12,024 hold cells sit, and why the design
 has 141,763 cells against the 82,000 that the plan estimated. No stage was run
@@ -133,12 +133,17 @@ the uniform 45 ps rule does not describe it.
   input hold slack and no hold cell. Moving it to 45 ps would cost 19 ps of
   input setup at SS and gain nothing.
 
-The clock check (``memory_min_lead``) and the tree's tap choice both follow
-the uniform figure. The tap choice charges a late tap three times its miss
-and looks only 60 um far, and lane 1 session memory 3 took a tap 47 ps before
-its aim at SS (``reports/cts.memory_branch.txt``). Changing
-the rule changes the plan's clock structure, so it goes to review with design
-review row 15 before any script changes.
+The tree's tap choice charges a late tap three times its miss and looks only
+60 um far, and lane 1 session memory 3 took a tap 47 ps before its aim at SS
+(``reports/cts.memory_branch.txt``).
+
+Following this reading, the plan's Hold section, design review row 15 and the
+clock check now hold each memory to its own need: every memory input keeps at
+least 10 ps of hold slack at FF, and the check reports each memory's lead and
+the lead that it needs. On this database the check passes, with the least
+slack 29.0 ps at lane 0 session memory 0 (lead 35.1 ps, need 16.1 ps). The
+read-path floors of list memories 2 and 3 are left to the setup check at SS,
+which sign-off makes.
 
 Hold cells
 ----------
@@ -317,8 +322,10 @@ Cells, flow-added                      68,608           not estimated
 What failed or was not checked
 ------------------------------
 
-- None of the fixes was tried. The estimates above are read off this
-  database, and the surplus count takes one endpoint's cells as a chain.
+- None of the fixes was tried on this database. The estimates above are read
+  off it, and the surplus count takes one endpoint's cells as a chain. Run
+  r12 tries the chain order, the scan flops' sizing and the legalized resize
+  step.
 - The memory windows treat a tap change as a shift of the whole lead, scaled
   from FF to SS by each memory's own ratio. The routed leads at SS are about
   21 ps above the tree stage's estimate, because the register mean moved from
