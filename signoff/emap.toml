@@ -58,11 +58,30 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The header ports keep their functional budgets in shift, as the shift SDC sets them: 40%
+# of the functional period before hin_* and 50% after hout_* and core_ready.
+[[timing.port]]
+name = "hin_*"
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hout_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+load_ff = 10
+
+[[timing.port]]
+name = "core_ready"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+load_ff = 10
+
+# Resets and the rest: drivers and loads only, as in the functional mode.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.285]
-output_ns = [0.0, 0.285]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
