@@ -60,7 +60,7 @@ define run_timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; cat $(LOGS)/$(1).time
 endef
 
-.PHONY: all synth overlay place placed_report ir check cts_report congestion route eco_hold eco_slew route_report final picture ci-flow handoff clean FORCE
+.PHONY: all synth overlay place placed_report ir check cts_report congestion route eco_hold eco_slew route_report final picture ci-flow clean FORCE
 all: place
 
 # OVERLAY
@@ -260,41 +260,7 @@ ci-flow: $(BUILD)/9_5_eco_hold.odb
 	EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.SS.txt | grep -E '^(FAIL|CI FLOW|note)'
 	EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.FF.txt | grep -E '^(FAIL|CI FLOW|note)'
 
-# HAND-OFF VIEWS
-HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(HANDOFF)/emap.gds $(HANDOFF)/emap.def $(HANDOFF)/emap.lef $(HANDOFF)/emap.v $(HANDOFF)/emap.spef \
-	$(foreach corner,SS TT FF,$(HANDOFF)/emap_$(corner).lib) $(HANDOFF)/emap_func.sdc $(HANDOFF)/emap_shift.sdc \
-	$(HANDOFF)/emap_overlay.tcl $(HANDOFF)/clock_wires.txt
-
-handoff: $(HANDOFF_VIEWS)
-	@grep '^PASS  ' $(HANDOFF)/clock_wires.txt || { grep -E '^(FLAG|FAIL)' $(HANDOFF)/clock_wires.txt | head; exit 1; }
-
-$(HANDOFF)/emap.gds $(HANDOFF)/emap.def $(HANDOFF)/emap.v $(HANDOFF)/emap.spef: $(HANDOFF)/%: $(FINAL)/% $(FINAL)/emap.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/emap_overlay.tcl: $(OVERLAY)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/emap.lef: $(BUILD)/10_final.odb flow/handoff_view.tcl
-	@mkdir -p $(@D)
-	$(call run_timed,handoff_lef,EMAP_IN=$< EMAP_OUT=$@ EMAP_VIEW=lef $(LAYOUT_RUN) flow/handoff_view.tcl)
-
-role_of = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
-
-$(HANDOFF)/emap_%.lib: $(BUILD)/10_final.odb flow/handoff_view.tcl $(TIMED)
-	@mkdir -p $(@D)
-	$(call run_timed,handoff_lib_$*,EMAP_IN=$< EMAP_OUT=$@ EMAP_VIEW=liberty SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(call role_of,$*) $(LAYOUT_RUN) flow/handoff_view.tcl)
-
-$(HANDOFF)/emap_func.sdc $(HANDOFF)/emap_shift.sdc: $(HANDOFF)/emap_%.sdc: $(BUILD)/10_final.odb flow/handoff_view.tcl constraints/emap_%.sdc $(OVERLAY)
-	@mkdir -p $(@D)
-	$(call run_timed,handoff_sdc_$*,EMAP_IN=$< EMAP_OUT=$@ EMAP_VIEW=sdc EMAP_MODE_SDC=constraints/emap_$*.sdc $(LAYOUT_RUN) flow/handoff_view.tcl)
-
-$(HANDOFF)/clock_wires.txt: $(BUILD)/10_final.odb flow/clock_wires.tcl
-	@mkdir -p $(@D)
-	$(call run_timed,clock_wires,EMAP_IN=$< EMAP_DEF=$(FINAL)/emap.def EMAP_OUT=$@ $(LAYOUT_RUN) flow/clock_wires.tcl)
-	cat $@
+include handoff.mk
 
 # OWN CHECK OF THE PLACED DESIGN
 check: $(BUILD)/7_2_detail_place.odb

@@ -1,0 +1,40 @@
+import sys
+
+import klayout.db as kdb
+
+gds_file, top_name, empty_allowed, pins, instances, out_file = sys.argv[1:7]
+
+layout = kdb.Layout()
+layout.read(gds_file)
+failures = []
+
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [top_name]:
+    failures.append(f"top cells {', '.join(tops)}")
+top = layout.cell(top_name)
+
+# CELLS
+# Only the memories, which have no layout in the kit, may be empty.
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith(empty_allowed))
+if empty:
+    failures.append(f"empty cells {', '.join(empty[:5])}")
+placed = sum(1 for inst in top.each_inst() if not inst.cell.name.startswith("VIA_"))
+if placed != int(instances):
+    failures.append(f"{placed} instances, not {instances}")
+
+# PIN LABELS
+labels = set()
+for index in layout.layer_indexes():
+    for shape in top.shapes(index).each(kdb.Shapes.STexts):
+        labels.add(shape.text_string)
+if len(labels) != int(pins):
+    failures.append(f"{len(labels)} pin labels, not {pins}")
+
+box = top.dbbox()
+figures = (f"top {top_name}, {placed} instances, {layout.cells()} cells, {len(labels)} pin labels, "
+           f"extent ({box.left:.3f} {box.bottom:.3f}) to ({box.right:.3f} {box.top:.3f}) um")
+line = f"FAIL  {gds_file.split('/')[-1]}: {'; '.join(failures)}" if failures else f"PASS  {gds_file.split('/')[-1]}: {figures}"
+with open(out_file, "w") as out:
+    print(line, file=out)
+print(line)
+sys.exit(1 if failures else 0)
