@@ -19,7 +19,7 @@ role_of = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 pin_count = $$(awk '/^PINS/ { print $$2; exit }' $(HANDOFF)/$(DESIGN).def)
 
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
-	$(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF)/$(DESIGN)_overlay.tcl $(HANDOFF)/clock_wires.txt \
+	$(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF)/$(DESIGN)_overlay.tcl $(HANDOFF)/clock_wires.txt $(HANDOFF)/scan_chains.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_CHECKS := $(patsubst $(HANDOFF)/%,$(HANDOFF_WORK)/%.check,$(HANDOFF_VIEWS))
@@ -83,6 +83,17 @@ $(SIGNATURES)/handoff_clock_wires.sig: $(BUILD)/10_final.odb $(FINAL)/$(DESIGN).
 $(HANDOFF)/clock_wires.txt: $(SIGNATURES)/handoff_clock_wires.sig
 	@mkdir -p $(@D)
 	$(call run_timed,handoff_clock_wires,EMAP_IN=$(BUILD)/10_final.odb EMAP_DEF=$(FINAL)/$(DESIGN).def EMAP_OUT=$@ $(HANDOFF_LAYOUT) flow/clock_wires.tcl)
+
+# SCAN CHAINS
+# Each chain's clock, length and whether it inverts, traced in the final database.
+$(SIGNATURES)/handoff_scan.sig: $(BUILD)/10_final.odb scripts/scan_chains.tcl $(STAGE_SCRIPTS) FORCE
+	$(signature)
+
+$(HANDOFF)/scan_chains.txt: $(SIGNATURES)/handoff_scan.sig
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call run_timed,handoff_scan,EMAP_IN=$(BUILD)/10_final.odb EMAP_CHAINS=$(HANDOFF_WORK)/scan_chains.raw \
+		EMAP_NETLIST=$(HANDOFF_WORK)/scan_netlist.v $(HANDOFF_LAYOUT) scripts/scan_chains.tcl)
+	{ echo "chain clock flops inverted"; cat $(HANDOFF_WORK)/scan_chains.raw; } > $@
 
 # CONSTRAINTS AND BLOCK TIMING
 # Each mode and corner is timed as sign-off times it, with the committed constraints on the
@@ -158,6 +169,20 @@ $(HANDOFF_WORK)/$(DESIGN)_$(1)_$(2).sdc.check: $(HANDOFF)/$(DESIGN)_$(1)_$(2).sd
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_check,$(mode),$(corner)))))
+
+# The scan stage writes its chain report beside its database.
+$(REPORTS)/scan_chains.txt: $(BUILD)/6_4_scan_chains.odb
+
+# The traced chains must be those that the flow stitched.
+$(HANDOFF_WORK)/scan_chains.txt.check: $(HANDOFF)/scan_chains.txt $(REPORTS)/scan_chains.txt
+	@mkdir -p $(@D)
+	@test -s $< || { echo "FAIL  $(notdir $<): missing or empty"; exit 1; }
+	@awk 'NR == FNR { if (FNR > 1) stitched[$$1] = $$2 " " $$3; next } \
+		FNR > 1 { chains++; flops += $$3; if (stitched[$$1] != $$2 " " $$3) differ++ } \
+		END { bad = differ || chains != length(stitched); \
+			printf "%s  scan_chains.txt: %d chains, %d flops, %d differ from the flow'"'"'s stitching\n", bad ? "FAIL" : "PASS", chains, flops, differ; exit bad }' \
+		$(REPORTS)/scan_chains.txt $< > $@ || { cat $@; exit 1; }
+	@cat $@
 
 # The clock wire report is read back by its verdict.
 $(HANDOFF_WORK)/clock_wires.txt.check: $(HANDOFF)/clock_wires.txt
