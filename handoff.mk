@@ -28,7 +28,7 @@ HANDOFF_CHECKS := $(patsubst $(HANDOFF)/%,$(HANDOFF_WORK)/%.check,$(HANDOFF_VIEW
 $(HANDOFF_CHECKS): $(HANDOFF)/$(DESIGN).def
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF)/liberty_vs_timing.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF)/liberty_vs_timing.txt $(HANDOFF)/pins.rst
 	@cat $(HANDOFF_CHECKS) > $(HANDOFF)/readback.txt
 	@cat $(HANDOFF)/readback.txt
 
@@ -125,6 +125,10 @@ $(HANDOFF)/liberty_vs_timing.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)
 	python3 scripts/liberty_compare.py $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF)/$(DESIGN)_$(corner).lib \
 		$(HANDOFF_WORK)/timing_func_$(corner) $(HANDOFF_WORK)/timing_views_$(corner) $(HANDOFF)/$(DESIGN)_func_$(corner).sdc) > $@
 	cat $@
+
+# The integration notes carry this table of the pins by edge.
+$(HANDOFF)/pins.rst: $(HANDOFF)/$(DESIGN).lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< > $@
 
 # READ-BACK CHECKS
 # handoff_check VIEW, FILE, TOOL, VARIABLES: reads one view back, after it is found and not empty.
