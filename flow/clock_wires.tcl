@@ -77,7 +77,8 @@ if {![llength $trunk_nets]} {
 
 # REPORT
 # Trunk wire below the trunk layers is flagged beyond the allowance for pin access at each
-# of the net's terminals. The net from the pin to the root is held to the pin's layer alike.
+# of the net's terminals. The net from the pin to the root is held to the pin's layer, and
+# leaf wire to the leaf layers, alike.
 set layers [lmap layer [[ord::get_db_tech] getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
 set low_trunk {}
 foreach layer $layers {
@@ -86,21 +87,34 @@ foreach layer $layers {
 }
 set totals {}
 set flagged {}
+set leaf_flagged {}
 set low_total 0.0
+set leaf_total 0.0
 dict for {net_name net_kind} $kind {
     set low 0.0
     if {[dict exists $length $net_name]} {
         dict for {layer microns} [dict get $length $net_name] {
             dict set totals $net_kind $layer [expr {([dict exists $totals $net_kind $layer] ? [dict get $totals $net_kind $layer] : 0.0) + $microns}]
-            set held [expr {$net_kind eq "pin" ? $layer ne $clock_pin_layer : $layer in $low_trunk}]
-            if {$net_kind ne "leaf" && $held} {
+            switch $net_kind {
+                pin { set held [expr {$layer ne $clock_pin_layer}] }
+                trunk { set held [expr {$layer in $low_trunk}] }
+                leaf { set held [expr {$layer ni $::clock_leaf_layers}] }
+            }
+            if {$held} {
                 set low [expr {$low + $microns}]
             }
         }
     }
-    set low_total [expr {$low_total + $low}]
     set allowance [expr {$clock_pin_access * [dict get $terminals $net_name]}]
-    if {$net_kind ne "leaf" && $low > $allowance} {
+    if {$net_kind eq "leaf"} {
+        set leaf_total [expr {$leaf_total + $low}]
+        if {$low > $allowance} {
+            lappend leaf_flagged [format "%-40s %-6s %8.1f um off its layers, allowance %.1f um" $net_name $net_kind $low $allowance]
+        }
+        continue
+    }
+    set low_total [expr {$low_total + $low}]
+    if {$low > $allowance} {
         lappend flagged [format "%-40s %-6s %8.1f um below its layers, allowance %.1f um" $net_name $net_kind $low $allowance]
     }
 }
@@ -116,17 +130,19 @@ foreach net_kind {pin trunk leaf} {
 }
 puts $out ""
 puts $out [format "%d pin, %d trunk and %d leaf nets, wire in um" [llength $pin_nets] [llength $trunk_nets] [llength $leaf_nets]]
+set leaf_span "[lindex $::clock_leaf_layers 0] to [lindex $::clock_leaf_layers end]"
 puts $out "[llength $flagged] trunk nets with wire below [lindex $::clock_trunk_layers 0] beyond pin access"
-foreach line $flagged {
+puts $out "[llength $leaf_flagged] leaf nets with wire off $leaf_span beyond pin access"
+foreach line [concat $flagged $leaf_flagged] {
     puts $out "FLAG  $line"
     puts "FLAG  $line"
 }
 
 # VERDICT
-set ok [expr {[llength $flagged] == 0}]
-set verdict [format "%s  %d of %d clock pin and trunk nets in %s with wire below %s beyond pin access, %.1f um off their layers in all, %.1f um allowed a terminal" \
+set ok [expr {[llength $flagged] == 0 && [llength $leaf_flagged] == 0}]
+set verdict [format "%s  %d of %d clock pin and trunk nets in %s with wire below %s beyond pin access (%.1f um off their layers in all), and %d of %d leaf nets with wire off %s beyond it (%.1f um), %.1f um allowed a terminal" \
     [expr {$ok ? "PASS" : "FAIL"}] [llength $flagged] [expr {[llength $pin_nets] + [llength $trunk_nets]}] [file tail $def_file] \
-    [lindex $::clock_trunk_layers 0] $low_total $clock_pin_access]
+    [lindex $::clock_trunk_layers 0] $low_total [llength $leaf_flagged] [llength $leaf_nets] $leaf_span $leaf_total $clock_pin_access]
 puts $out $verdict
 close $out
 puts $verdict
