@@ -118,6 +118,36 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      - 0
      -
      -
+   * - `r11 <r11_memory_lead_hold_cells_growth.rst>`_
+     - d4641e4
+     - Reading of a development build's routed design
+     - +14.0 (flow)
+     - 0
+     - +5.1 (SS), +5.2 (FF)
+     - As r09
+     - 0
+     - 141,763
+     - 74.3%
+   * - `r12 <r12_transition_clock_hold_trials.rst>`_
+     - d4641e4 and the trial flows
+     - Final database, nine trials
+     - see the record
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r13 <r13_handoff_views.rst>`_
+     - d4641e4 and the hand-off rules
+     - Hand-off views of a development build
+     - +30.8 (sign-off's timing)
+     - 0
+     - +3.4 (FF)
+     - As r09
+     -
+     -
+     -
 
 Layout picture
 --------------

@@ -77,7 +77,9 @@ project's own checks. `make own-checks` runs those checks alone on the final
 database, and `make own-selftest` runs each of them once on a copy of its
 input that is broken on purpose, which it must fail. The scripts that break
 those copies are test cases in `tests/cases/own/`. `make handoff` builds
-the hand-off views.
+the hand-off views into `build/emap/handoff` from the final database and GDS,
+reads each of them back, and sets the timing models against the block's own
+timing. [doc/integration.rst](doc/integration.rst) lists the views.
 
 Tools needed: the `signoff` command, which is the project's sign-off, and the
 synthesis, layout, simulation and equivalence tools named in
