@@ -79,6 +79,14 @@ All 18 read-backs passed, for example::
           (306.5 um off their layers in all), and 0 of 1909 leaf nets with wire off M2 to M5 beyond it (0.0 um), ...
     PASS  scan_chains.txt: 16 chains, 28242 flops, 0 differ from the flow's stitching
 
+Clean checkout
+--------------
+
+A clean clone of commit 99a99c6 then ran ``make THREADS=4 final`` (12 minutes
+35 seconds) and ``make -j 4 THREADS=4 HANDOFF_THREADS=1 handoff`` (10 minutes
+37 seconds). Its 18 read-backs passed, and its LEF, models, SDC, SPEF and
+chain table equal those above but for dates.
+
 Open and unchecked
 ------------------
 
