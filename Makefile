@@ -118,7 +118,9 @@ LAYOUT_STAGES := \
 	detail_route:9_1_global_route.odb:9_2_detail_route.odb:timed \
 	route_hold_fast:9_2_detail_route.odb:9_3_route_hold_fast.odb:timed:FF \
 	route_repair:9_3_route_hold_fast.odb:9_4_route_repair.odb:timed \
-	final:9_5_eco_hold.odb:10_final.odb:timed
+	route_clock:9_4_route_repair.odb:9_5_route_clock.odb:timed \
+	eco_slew:9_5_route_clock.odb:9_6_eco_slew.odb:timed \
+	final:9_7_eco_hold.odb:10_final.odb:timed
 
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_in = $(word 2,$(subst :, ,$(1)))
@@ -193,31 +195,40 @@ $(REPORTS)/congestion.png: $(BUILD)/9_1_global_route.odb flow/congestion_picture
 # ROUTED DESIGN AND GDS
 route: $(BUILD)/9_4_route_repair.odb
 
+# CLOCK DRIVERS AND TRANSITION ECO ON THE ROUTES
+# The stages route_clock and eco_slew above. route_clock sizes the tree's own drivers of the
+# clock nets that come out of extraction near the clock limit and adds no cell to a clock
+# net. eco_slew takes the data pins over the transition limits at SS, with the case on
+# scan_en lifted: their drivers take stronger cells of their own kind, and a driver at its
+# strongest gets a buffer halfway along its wire.
+
 # HOLD ECO ON THE ROUTES
 # The repair at SS runs last and cannot see FF, so the FF hold misses that it leaves get
-# cells at their endpoints on the routed design. Each step is a session at one corner: the
-# FF endpoints, their setup slack at SS, then the cells and their routes at FF.
-ECO_HOLD_INPUTS := $(BUILD)/9_4_route_repair.odb $(STAGE_SCRIPTS) $(TIMED)
+# cells at their endpoints on the routed design. It follows the transition ECO, whose
+# larger drivers speed up paths at FF. Each step is a session at one corner: the FF
+# endpoints, their setup slack at SS, then the cells and their routes at FF.
+ECO_HOLD_IN := $(BUILD)/9_6_eco_slew.odb
+ECO_HOLD_INPUTS := $(ECO_HOLD_IN) $(STAGE_SCRIPTS) $(TIMED)
 
-eco_hold: $(BUILD)/9_5_eco_hold.odb
+eco_hold: $(BUILD)/9_7_eco_hold.odb
 
-$(REPORTS)/eco_hold.ends.txt: $(ECO_HOLD_INPUTS) flow/eco_hold_ends.tcl
-	$(call run_timed,9_5_eco_hold_ends,EMAP_IN=$< EMAP_OUT=$@ SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(LAYOUT_RUN) flow/eco_hold_ends.tcl)
+$(SIGNATURES)/eco_hold_ends.sig: $(ECO_HOLD_INPUTS) flow/eco_hold_ends.tcl FORCE
+	$(signature)
 
-$(REPORTS)/eco_hold.room.txt: $(REPORTS)/eco_hold.ends.txt $(ECO_HOLD_INPUTS) flow/eco_hold_room.tcl
-	$(call run_timed,9_5_eco_hold_room,EMAP_IN=$(BUILD)/9_4_route_repair.odb EMAP_ENDS=$< EMAP_OUT=$@ $(LAYOUT_RUN) flow/eco_hold_room.tcl)
+$(REPORTS)/eco_hold.ends.txt: $(SIGNATURES)/eco_hold_ends.sig
+	$(call run_timed,9_7_eco_hold_ends,EMAP_IN=$(ECO_HOLD_IN) EMAP_OUT=$@ SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(LAYOUT_RUN) flow/eco_hold_ends.tcl)
 
-$(BUILD)/9_5_eco_hold.odb: $(REPORTS)/eco_hold.room.txt $(ECO_HOLD_INPUTS) flow/eco_hold.tcl
-	$(call run_timed,9_5_eco_hold,EMAP_IN=$(BUILD)/9_4_route_repair.odb EMAP_ROOM=$< EMAP_OUT=$@ SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(LAYOUT_RUN) flow/eco_hold.tcl)
+$(SIGNATURES)/eco_hold_room.sig: $(REPORTS)/eco_hold.ends.txt $(ECO_HOLD_INPUTS) flow/eco_hold_room.tcl FORCE
+	$(signature)
 
-# TRANSITION ECO ON THE ROUTES
-# A trial stage, not yet in the chain to the final database: drivers of the pins over the
-# transition limits at SS, with the case on scan_en lifted, take stronger cells of their own
-# kind, and a driver at its strongest gets a buffer halfway along its wire.
-eco_slew: $(BUILD)/9_6_eco_slew.odb
+$(REPORTS)/eco_hold.room.txt: $(SIGNATURES)/eco_hold_room.sig
+	$(call run_timed,9_7_eco_hold_room,EMAP_IN=$(ECO_HOLD_IN) EMAP_ENDS=$(REPORTS)/eco_hold.ends.txt EMAP_OUT=$@ $(LAYOUT_RUN) flow/eco_hold_room.tcl)
 
-$(BUILD)/9_6_eco_slew.odb: $(BUILD)/9_5_eco_hold.odb $(STAGE_SCRIPTS) $(TIMED) flow/eco_slew.tcl
-	$(call run_timed,9_6_eco_slew,EMAP_IN=$< EMAP_OUT=$@ $(LAYOUT_RUN) flow/eco_slew.tcl)
+$(SIGNATURES)/eco_hold.sig: $(REPORTS)/eco_hold.room.txt $(ECO_HOLD_INPUTS) flow/eco_hold.tcl FORCE
+	$(signature)
+
+$(BUILD)/9_7_eco_hold.odb: $(SIGNATURES)/eco_hold.sig
+	$(call run_timed,9_7_eco_hold,EMAP_IN=$(ECO_HOLD_IN) EMAP_ROOM=$(REPORTS)/eco_hold.room.txt EMAP_OUT=$@ SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(LAYOUT_RUN) flow/eco_hold.tcl)
 
 # TIMING OF THE FINAL DATABASE
 # Setup at SS and hold at both corners on the extracted parasitics, with the memories'
@@ -254,9 +265,9 @@ picture: $(FINAL)/emap.png
 	magick $< -scale 440x -dither None -colors 64 -strip PNG8:runs/layout.png
 
 # CI FLOW
-# The flow at full size through detailed routing, its repair and the hold ECO, held to its
-# constraints, macros, supplies, routes and slack at both corners. It takes about 15 minutes.
-ci-flow: $(BUILD)/9_5_eco_hold.odb
+# The flow at full size through detailed routing, its repair and both ECOs, held to its
+# constraints, macros, supplies, routes and slack at both corners.
+ci-flow: $(BUILD)/9_7_eco_hold.odb
 	EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.SS.txt | grep -E '^(FAIL|CI FLOW|note)'
 	EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.FF.txt | grep -E '^(FAIL|CI FLOW|note)'
 

@@ -38,6 +38,11 @@ proc hook {name} {
 proc read_constraints {} {
     read_sdc $::env(EMAP_FUNC_SDC)
     source $::platform_dir/setRC.tcl
+
+    # The clock tree is built for the capacitance that extraction gives its wires.
+    set corner [sta::cmd_corner]
+    set_wire_rc -clock -resistance [expr {[est::wire_clk_resistance $corner] / 1e9}] \
+        -capacitance [expr {[est::wire_clk_capacitance $corner] * 1e9 * $::clock_wire_cap_scale}]
 }
 
 proc set_routing {} {
@@ -194,4 +199,94 @@ proc clock_nets {} {
         }
     }
     return [list $pin_nets $trunk $leaves]
+}
+
+# DRIVER SIZES
+# The drive strength that a cell's name gives: BUFx12f 12, CKINVDCx5p33 5.33, ICGx4DC 4.
+proc drive_of {name} {
+    if {![regexp {^([A-Z]+)x(\d+)(p(\d+))?([a-zA-Z]*)_ASAP7_75t_(\w+)$} $name -> kind whole - part suffix vt]} {
+        return {}
+    }
+    set strength [expr {$whole + ($part eq "" ? 0.0 : "0.$part")}]
+    # The f variants of a buffer are the same kind; a clock gate's DC variants are not.
+    set class [expr {$kind eq "BUF" ? "" : $suffix}]
+    return [list $kind $class $vt $strength]
+}
+
+# The smallest stronger cell of the same kind, class and Vt whose drive covers ratio times
+# the master's, else the strongest, among the cells that the session may use.
+proc stronger {master ratio} {
+    if {![info exists ::cell_sizes]} {
+        set ::cell_sizes {}
+        foreach cell [get_lib_cells *] {
+            set drive [drive_of [get_name $cell]]
+            if {![llength $drive] || [get_property $cell dont_use]} continue
+            lassign $drive kind class vt strength
+            dict lappend ::cell_sizes "$kind/$class/$vt" [list $strength [get_name $cell]]
+        }
+    }
+    lassign [drive_of $master] kind class vt strength
+    set key "$kind/$class/$vt"
+    if {![dict exists $::cell_sizes $key]} {
+        return {}
+    }
+    set choice {}
+    foreach size [lsort -real -index 0 [dict get $::cell_sizes $key]] {
+        lassign $size candidate name
+        if {$candidate <= $strength} continue
+        set choice $name
+        if {$candidate >= $strength * $ratio} break
+    }
+    return $choice
+}
+
+# The scan-enable tree: the nets from the scan_en port through buffers and inverters.
+proc enable_tree {} {
+    set nets {}
+    set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [through_input $inst] eq $iterm} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Sizes the scan-enable tree alone, with the case on scan_en lifted and every other net held,
+# and holds the tree as sized, since the repairs with the case set would see it as idle.
+proc repair_enable_tree {} {
+    set block [ord::get_db_block]
+    set tree {}
+    foreach net [enable_tree] {
+        dict set tree [$net getName] 1
+        $net setDoNotTouch 0
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $tree [$net getName]] && ![$net isDoNotTouch]} {
+            lappend held $net
+            $net setDoNotTouch 1
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::scan_enable_slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    set tree [enable_tree]
+    foreach net $tree {
+        $net setDoNotTouch 1
+    }
+    puts "scan enable tree: [llength $tree] nets held as sized"
 }

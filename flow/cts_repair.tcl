@@ -12,18 +12,15 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_after_tree
 estimate_parasitics -placement
 
+# SCAN ENABLE TREE
+# The tree builder moves the clock gates to their registers, which stretches the nets to
+# their test enables, so the tree is sized once more before timing repair.
+repair_enable_tree
+
 # REPAIR AT SS
-repair_design
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-
-# SCAN ENABLE TREE
-# Each mode holds scan_en constant, so repair passes over its tree, and setup repair may
-# even rebuffer it with weak cells. The case is lifted for one electrical repair, because
-# sign-off holds every net to the transition limit, constant or not.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement

@@ -11,6 +11,13 @@ set_dont_use $dont_use_after_tree
 lassign [clock_nets] clock_pin_nets clock_trunk_nets clock_leaf_nets
 hook clock_layers
 
+# Clock nets stay with the tree, whose own transition aim leaves room for extraction: a
+# buffer or a larger cell on one would move its branch's arrival and the hold that it sets.
+set clock_net_names {}
+foreach net [concat $clock_pin_nets $clock_trunk_nets $clock_leaf_nets] {
+    dict set clock_net_names [$net getName] 1
+}
+
 # TRANSITION ECO ON THE ROUTES
 # Sign-off holds every pin to the transition limits at every corner and in both modes,
 # constant or not, so the case on scan_en is lifted here. The repairs before this stage
@@ -22,44 +29,6 @@ hook clock_layers
 # design's function and its Vt mix stay as they were.
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
-
-# The drive strength that a cell's name gives: BUFx12f 12, CKINVDCx5p33 5.33, ICGx4DC 4.
-proc drive_of {name} {
-    if {![regexp {^([A-Z]+)x(\d+)(p(\d+))?([a-zA-Z]*)_ASAP7_75t_(\w+)$} $name -> kind whole - part suffix vt]} {
-        return {}
-    }
-    set strength [expr {$whole + ($part eq "" ? 0.0 : "0.$part")}]
-    # The f variants of a buffer are the same kind; a clock gate's DC variants are not.
-    set class [expr {$kind eq "BUF" ? "" : $suffix}]
-    return [list $kind $class $vt $strength]
-}
-
-# Cells of each kind, class and Vt that the repair may use, by strength.
-set sizes {}
-foreach cell [get_lib_cells *] {
-    set name [get_name $cell]
-    set drive [drive_of $name]
-    if {![llength $drive] || [get_property $cell dont_use]} continue
-    lassign $drive kind class vt strength
-    dict lappend sizes "$kind/$class/$vt" [list $strength $name]
-}
-
-# The stronger cell for a driver whose worst pin needs its drive raised by ratio.
-proc stronger {master ratio} {
-    lassign [drive_of $master] kind class vt strength
-    set key "$kind/$class/$vt"
-    if {![dict exists $::sizes $key]} {
-        return {}
-    }
-    set choice {}
-    foreach size [lsort -real -index 0 [dict get $::sizes $key]] {
-        lassign $size candidate name
-        if {$candidate <= $strength} continue
-        set choice $name
-        if {$candidate >= $strength * $ratio} break
-    }
-    return $choice
-}
 
 set log [open $reports/eco_slew.cells.txt w]
 set split {}
@@ -77,13 +46,18 @@ for {set round 1} {1} {incr round} {
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
         incr over
-        set pin [sta::sta_to_db_pin [get_pins $name]]
+        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set pin [expr {[llength $pins] == 1 ? [sta::sta_to_db_pin $pins] : "NULL"}]
         if {$pin eq "NULL"} {
             puts $log "  port    $name [format %.1f $slew] ps, left"
             continue
         }
         set net [$pin getNet]
         set key [$net getName]
+        if {[dict exists $clock_net_names $key]} {
+            puts $log [format "  clock   %s %.1f ps on %s, left to the tree" $name $slew $key]
+            continue
+        }
         set ratio [expr {$slew / ($limit * $eco_slew_aim)}]
         if {![dict exists $nets $key] || $ratio > [dict get $nets $key]} {
             dict set nets $key $ratio
@@ -119,12 +93,12 @@ for {set round 1} {1} {incr round} {
                 puts $log [format "  %-40s %-26s needs %.2f times its drive and has no stronger cell, left" [$inst getName] $master $ratio]
                 continue
             }
-            lassign [drive_of $master] kind class vt strength
+            regexp {_ASAP7_75t_(\w+)$} $master -> vt
             set far [dict get $loads $key]
             set sum_x 0.0
             set sum_y 0.0
             foreach name $far {
-                lassign [center [[sta::sta_to_db_pin [get_pins $name]] getInst]] x y
+                lassign [center [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]] getInst]] x y
                 set sum_x [expr {$sum_x + $x}]
                 set sum_y [expr {$sum_y + $y}]
             }
@@ -134,6 +108,8 @@ for {set round 1} {1} {incr round} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
+            # The scan-enable tree is held as sized from placement, and a split here adds to it.
+            $net setDoNotTouch 0
             set cell [insert_buffer -buffer_cell ${eco_slew_split_cell}_ASAP7_75t_$vt -load_pins [get_pins $far] \
                 -location [list $x $y] -buffer_name slew_eco -net_name slew_eco_net]
             dict set split $key 1

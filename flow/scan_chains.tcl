@@ -63,7 +63,29 @@ proc zone_of {inst} {
 }
 
 # Each zone starts from the end nearest to where the one before it stopped, so a zone that
-# holds none of the flops is skipped without a step across a row.
+# holds none of the flops is skipped without a step across a row. Within a zone the flops
+# behind one clock gate stay together, in gate groups ordered along the zone. A hop between
+# two gates' branches shares the clock tree only down to a trunk buffer 100 to 150 ps above
+# the flops, and took 0.67 hold cells a hop at FF, against none within a branch.
+proc serpentine {insts eastward at strip} {
+    lassign $at last_x last_y
+    set first_up [expr {$last_y < $::middle_row}]
+    set first_column 1e9
+    foreach inst $insts {
+        set along [expr {$eastward ? [lindex [center $inst] 0] : -[lindex [center $inst] 0]}]
+        set first_column [expr {min($first_column, int(floor($along / $strip)))}]
+    }
+    set keyed {}
+    foreach inst $insts {
+        lassign [center $inst] x y
+        set along [expr {$eastward ? $x : -$x}]
+        set column [expr {int(floor($along / $strip)) - $first_column}]
+        set upward [expr {($column % 2 == 0) == $first_up}]
+        lappend keyed [list [expr {$column * 1.0e4 + ($upward ? $y : -$y)}] $inst]
+    }
+    return [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+}
+
 proc by_zone {insts strip} {
     set zones {}
     foreach inst $insts {
@@ -73,25 +95,27 @@ proc by_zone {insts strip} {
     set at [list 0.0 $::die_height]
     foreach zone {0 1 2 3} {
         if {![dict exists $zones $zone]} continue
-        lassign $at last_x last_y
-        set eastward [expr {$zone == 2 || $last_x < ($::memory_left + $::memory_right) / 2}]
-        set first_up [expr {$last_y < $::middle_row}]
-        set first_column 1e9
+        set eastward [expr {$zone == 2 || [lindex $at 0] < ($::memory_left + $::memory_right) / 2}]
+
+        # GATE GROUPS
+        set groups {}
         foreach inst [dict get $zones $zone] {
-            set along [expr {$eastward ? [lindex [center $inst] 0] : -[lindex [center $inst] 0]}]
-            set first_column [expr {min($first_column, int(floor($along / $strip)))}]
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
         }
         set keyed {}
-        foreach inst [dict get $zones $zone] {
-            lassign [center $inst] x y
-            set along [expr {$eastward ? $x : -$x}]
-            set column [expr {int(floor($along / $strip)) - $first_column}]
-            set upward [expr {($column % 2 == 0) == $first_up}]
-            lappend keyed [list [expr {$column * 1.0e4 + ($upward ? $y : -$y)}] $inst]
+        dict for {clock members} $groups {
+            set sum 0.0
+            foreach inst $members {
+                set sum [expr {$sum + [lindex [center $inst] 0]}]
+            }
+            set mean [expr {$sum / [llength $members]}]
+            lappend keyed [list [expr {$eastward ? $mean : -$mean}] $clock]
         }
-        set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
-        lappend order {*}$sorted
-        set at [center [lindex $sorted end]]
+        foreach entry [lsort -real -index 0 $keyed] {
+            set sorted [serpentine [dict get $groups [lindex $entry 1]] $eastward $at $strip]
+            lappend order {*}$sorted
+            set at [center [lindex $sorted end]]
+        }
     }
     return $order
 }

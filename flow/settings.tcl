@@ -67,6 +67,16 @@ set scan_strip 10.0
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_fanout 24
+# The tree is sized once on legal places, with a margin for the routes' extracted wires.
+set scan_enable_slew_margin 30
+
+# WIRE ESTIMATE
+# On the routed design of run r11, extraction gave 1.36 times the wire capacitance that the
+# kit's placement estimate gives on the clock trunk, and 1.44 times on data nets: the wires
+# run beside the straps and each other. The clock's estimate is raised to match, so that the
+# tree is built for the wires that it gets. Raised on the data nets too, the repairs added
+# 9,000 more buffers and detailed routing did not converge (run r12).
+set clock_wire_cap_scale 1.36
 
 # PLACEMENT
 set place_density 0.72
@@ -85,6 +95,10 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 # run), and the repair after placement buffers the final wires instead.
 set place_options {-routability_driven -keep_resize_below_overflow 0}
 set slew_margin 15
+# Nets longer than this are buffered by placement before routing, because the router's
+# extracted wires on a long net come out slower than the placement's estimate. Below about
+# 170 um a repeater costs more delay than it saves.
+set max_wire_length 160
 set port_buffer BUFx2_ASAP7_75t_L
 set port_region_margin 2.0
 set port_region_density 0.5
@@ -106,7 +120,8 @@ set memory_early_offset 115.0
 set memory_branch_delay 30.0
 set memory_branch_reach 60.0
 set clock_pin_access 2.0
-set memory_min_lead 45.0
+# Each memory's lead at FF must leave every input of it this much hold slack.
+set memory_hold_margin 10.0
 
 # REPAIR BEHIND THE TREE
 set dont_use_after_tree [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
@@ -121,6 +136,12 @@ set hold_buffer_percent 7
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_hold_setup_cost 30.0
 set eco_hold_rounds 3
+
+# CLOCK DRIVERS ON THE ROUTES
+# The drivers of clock nets over this share of the clock limit on the extracted routes are
+# sized up, so that sign-off's own extraction keeps some room.
+set clock_slew_aim 0.85
+set clock_sizing_rounds 3
 
 # TRANSITION ECO ON THE ROUTES
 # A driver is sized for its worst pin to reach this share of the limit, since a resized
