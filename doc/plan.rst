@@ -226,8 +226,22 @@ Hold
 
 Hold buffers stay under 7% of the cell area. Scan shift takes about 4%, and
 the memories' 50 ps input hold 1 to 2%. The memories hang on their own clock
-branch, clocked at least 45 ps before the register mean at FF (about 85 ps at
-SS), which covers their input hold and gives their read paths setup margin.
+branch, clocked early against the register mean, which covers their input hold
+and gives their read paths setup margin.
+
+The lead that a memory needs is set by its own inputs. At FF a memory needs
+50 ps of hold and 8 ps of uncertainty, and the earliest data reaches the
+memories from 27.7 to 91.7 ps after the register mean, so the need runs from
+under zero to 28 ps by memory, and with 10 ps of margin from 0 to 38 ps. A
+single lead for all 24 memories would have to be 61 ps, because list memories
+2 and 3 also need 34 to 61 ps for their read paths into the stage-10 zero test,
+and that is more than three session memories can take before their read data
+beats the stage-7 registers' hold at SS. We therefore hold each memory to its
+own need: every memory input keeps at least 10 ps of hold slack at FF, and the
+clock check reports each memory's lead beside that slack. In run r11 the
+leads at FF run from 35.1 to 105.2 ps, and the least input hold slack is
+29.0 ps (lane 0 session memory 0, which needs 16.1 ps). The 45 ps of the first plan, taken for all memories alike, would have cost
+that memory 19 ps of input setup at SS for no hold that it needs.
 
 Size
 ~~~~

@@ -56,8 +56,8 @@ puts $out [format "slew violations       %10d" [sta::max_slew_violation_count]]
 puts $out [format "load violations       %10d" [sta::max_capacitance_violation_count]]
 
 # MEMORY CLOCK LEAD
-# Each memory's clock against the registers' mean arrival. It must lead by at least
-# memory_min_lead at FF, to cover the memories' input hold.
+# Each memory's clock against the registers' mean arrival. At FF the lead must leave the
+# memory's inputs memory_hold_margin of hold slack, which the clock check judges.
 set register_mean [mean_clock_arrival clk_core]
 set leads {}
 foreach memory [find_memories] {
@@ -66,7 +66,7 @@ foreach memory [find_memories] {
 }
 set leads [lsort -real $leads]
 puts $out [format "register mean clock   %10.1f ps" $register_mean]
-puts $out [format "memory clock lead     %10.1f to %.1f ps, at least %.1f ps at FF" [lindex $leads 0] [lindex $leads end] $memory_min_lead]
+puts $out [format "memory clock lead     %10.1f to %.1f ps" [lindex $leads 0] [lindex $leads end]]
 close $out
 
 set prefix [file rootname $::env(EMAP_OUT)]

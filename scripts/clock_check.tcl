@@ -5,7 +5,6 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set corner $::env(SIGNOFF_CORNER)
-set memory_offset 45.0
 
 # PARASITICS
 # Extracted where the design is routed, else from the global routes or the placement.
@@ -82,10 +81,37 @@ lassign [spread [dict values $offsets]] least mean most
 set first [lindex [lsort -real -stride 2 -index 1 $offsets] 0]
 set figure [format "%d memories clocked %.1f to %.1f ps before the register mean, least at %s" [dict size $offsets] $least $most $first]
 
-# Only the fast corner is judged. The slow corner's offset is larger and has no limit.
+# Only the fast corner is judged. Each memory must be clocked early enough that every one of
+# its inputs keeps memory_hold_margin of hold slack at FF: the lead that its own paths need is
+# its lead less that slack plus the margin. The data into some memories arrives 90 ps after
+# the register mean and into others 28 ps, so no single lead fits them all.
 if {$corner eq "FF"} {
-    set ok [expr {$least >= $memory_offset}]
-    puts "[expr {$ok ? "PASS" : "FAIL"}]  $figure, at least $memory_offset ps at FF"
+    set ok 1
+    set worst {}
+    dict for {name lead} $offsets {
+        set slack 1e9
+        foreach pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "direction == input"] {
+            if {[get_name $pin] eq "clk"} continue
+            set pin_slack [get_property $pin slack_min]
+            if {$pin_slack ne "" && $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+        if {$slack == 1e9} {
+            error "no timed input on $name"
+        }
+        set need [expr {$lead - $slack + $memory_hold_margin}]
+        puts [format "INFO  %-60s lead %6.1f ps, input hold slack %6.1f ps, needs %6.1f ps" $name $lead $slack $need]
+        if {$slack < $memory_hold_margin} {
+            set ok 0
+        }
+        if {![llength $worst] || $slack < [lindex $worst 1]} {
+            set worst [list $name $slack $lead $need]
+        }
+    }
+    lassign $worst name slack lead need
+    puts [format "%s  %s; least input hold slack %.1f ps at %s (lead %.1f ps, needs %.1f ps), at least %.1f ps at FF" \
+        [expr {$ok ? "PASS" : "FAIL"}] $figure $slack $name $lead $need $memory_hold_margin]
     exit [expr {!$ok}]
 }
 puts "INFO  $figure"
