@@ -224,8 +224,10 @@ Ports
 Hold
 ~~~~
 
-Hold buffers stay under 7% of the cell area. Scan shift takes about 4%, and
-the memories' 50 ps input hold 1 to 2%. The memories hang on their own clock
+Hold buffers stay under 7% of the cell area. In run r11 they took 4.9%:
+header-in ports 2.2%, scan hops 1.9% and functional paths 0.8%, with no
+cell on a memory input. The scan chains are now stitched by clock-gate
+branch, which took out most of the scan share (run r12). The memories hang on their own clock
 branch, clocked early against the register mean, which covers their input hold
 and gives their read paths setup margin.
 
@@ -248,10 +250,26 @@ Size
 
 We planned about 19,000 synthesized cells a lane and 12,000 shared, so about
 50,000, and about 82,000 placed after buffering, hold repair and the trees.
-The frozen RTL synthesizes to 73,179 cells with 28,320 flip-flops and clock
+The frozen RTL synthesizes to 73,155 cells with 28,320 flip-flops and clock
 gates, because every scan flop has only an inverted output (one inverter a
-flop) and the lookup keeps registers beside each memory. Placed and routed it
-has about 141,000 cells (run r04). Both stay under the ceiling of 164,000.
+flop, 21,614 in all) and the lookup keeps registers beside each memory.
+Placed and routed it has about 138,600 cells, under the ceiling of 164,000.
+Run r11 counts where the growth comes from on a build of 141,763 cells:
+
+- 2,752 port buffers, 2,575 clock tree cells and 1,433 scan-enable buffers.
+- 22,726 buffers of the electrical repair, 11,905 of them behind a flop. The
+  scan flops keep their synthesized drive, because the repairs may not size
+  them, and an SDFHx1 reaches the 80 ps limit at about 4.5 fF at SS.
+- 28,419 cells that the setup repair behind the tree rebuilt, most of them
+  because the resize step's 29,000 new cells are legalized only in the next
+  stage, which moved cells by 3 um on average.
+- 12,024 hold cells, 4,800 of them on scan hops between two clock gates'
+  branches. Stitching the chains by branch took the count to about 8,500
+  (run r12).
+
+Letting the repairs size the scan flops and legalizing inside the resize
+step were both tried in run r12 and made the layout worse, so the repair
+buffers stay.
 
 Floorplan
 ---------
