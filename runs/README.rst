@@ -148,6 +148,26 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      -
      -
      -
+   * - `r14 <r14_whole_signoff.rst>`_
+     - 72ddede
+     - Whole sign-off, recorded
+     - +15.0 (sign-off), +9.3 (flow)
+     - 0
+     - +5.4 (sign-off)
+     - Router checker clean
+     - 0
+     - 138,635
+     - 74.3%
+   * - `r15 <r14_whole_signoff.rst>`_
+     - 72ddede
+     - Deck on a second draw of windows (seed 2)
+     -
+     -
+     -
+     - As r14
+     - Deck clean on its 157 windows
+     - As r14
+     - As r14
 
 Layout picture
 --------------
@@ -155,6 +175,4 @@ Layout picture
 The README's picture, ``layout.png``, is a copy of
 ``build/emap/final/emap.png`` that ``make picture`` scales down after
 ``make final``. The drawing is made by ``flow/picture.tcl``. The current copy
-comes from the final database of a build of commit d4641e4, whose layout
-stages are those of r09. Its flow report gives the same slack as r09, which
-is +14.0 ps for setup and +5.1 ps for hold at SS.
+comes from the final database of run r14.

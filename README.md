@@ -16,37 +16,42 @@ registers of lane 0 (green) fill the band between rows N and M, and those of
 lane 1 (yellow) the band between rows M and S. Other cells are grey, and the
 pink lines are the M7 power straps.
 
-The design is **not signed off**: the whole sign-off run has not given SIGNOFF PASS. The table below gives where it stands.
+The design is **not signed off**. The whole sign-off run r14 gives SIGNOFF
+FAIL: the port-register skew misses by 0.6 ps on 8 of 2,629 registers, the
+mutant score is 25 of 30 against 26, and the only other failure is a pending
+row that nothing failed under, since removed. The table gives where each
+target stands.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup, every mode, with aging | met | +30.8 ps (sign-off slack, 36 of 36 items); +14.0 ps at SS in the flow's own check | r09 |
-| Hold, every mode, with aging | met | +3.4 ps (sign-off slack); +5.1 ps at SS, +5.2 ps at FF in the flow's own check | r09 |
-| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs, met within the setup figure | r09 |
-| Latency | at most 13 cycles | 12 | bench `workload`, r09 |
-| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r09 |
-| SLVT share | at most 25% of cells | 8.6% | r09, own check |
-| Hold buffers | under 7% of cell area | 4.91% | r09, own check |
-| Static IR drop | 2.5% per rail | 0.63% VDD, 0.62% VSS | r09 |
-| Memory power against the IR figure | 2.5 mW a memory | at least 3.91 mW, so the IR run is not optimistic | r09, own check |
-| Maximum transition | 80 ps data, 60 ps clock | **388 pins over at SS, 6 at TT, 1 at FF** in each mode (pending); 2 at SS after the trial ECO of r10 | r09; r10 |
-| Memory clock lead at FF | at least 45 ps (plan) | **35.1 ps** (pending) | r09, own check |
-| Clock trunk layers | M6 and M7 only beyond pin access | 0 of 746 clock nets below M6 beyond pin access, 306.5 um off their layers at pins | r09, own check |
-| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck clean on the 157 windows that it ran; LVS pass | r09 |
-| Equivalence, routed netlist to RTL | proved | proved | r09 |
-| Mutants | 26 of 30, 14 of 20 | **25 of 30** (pending), 17 of 20 | r09 |
-| Coverage | 90% lines and branches | 100%, 100% | r09 |
-| Power | | 169.2 mW | r09 |
-| Synthesized cells | | 73,155 | r09 |
+| Setup, every mode, with aging | met | +15.0 ps (sign-off slack, 36 of 36 items); +9.3 ps at SS in the flow's own report | r14 |
+| Hold, every mode, with aging | met | +5.4 ps (sign-off slack); +16.3 ps at SS, +5.2 ps at FF in the flow's own report | r14 |
+| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs and in both modes' port tables, met within the setup figure | r14 |
+| Port registers against the register mean | within 5% of the period (35.7 ps) | **36.3 ps**, 8 of 2,629 over (pending) | r14 |
+| Latency | at most 13 cycles | 12 | bench `workload`, r14 |
+| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r14 |
+| SLVT share | at most 25% of cells | 11.1% | r14, own check |
+| Hold buffers | under 7% of cell area | 3.39% (8,543 cells) | r14, own check |
+| Static IR drop | 2.5% per rail | 0.61% VDD, 0.64% VSS | r14 |
+| Memory power against the IR figure | 2.5 mW a memory | at least 3.91 mW, so the IR run is not optimistic | r14, own check |
+| Maximum transition | 80 ps data, 60 ps clock | met in both modes at SS, TT and FF | r14 |
+| Memory clock lead at FF | each memory input keeps 10 ps of hold slack (plan) | least 30.2 ps of slack; leads 28.6 to 80.9 ps | r14, own check |
+| Clock trunk and leaf layers | trunk on M6 and M7, leaves on M2 to M5, beyond pin access | 0 of 1,024 trunk nets and 0 of 1,977 leaf nets off their layers | r14, own check |
+| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck clean on two draws of 157 windows; LVS pass | r14, r15 |
+| Equivalence, routed netlist to RTL | proved | proved | r14 |
+| Mutants | 26 of 30, 14 of 20 | **25 of 30** (pending), 17 of 20 | r14 |
+| Coverage | 90% lines and branches | 100%, 100% | r14 |
+| Power | | 173.3 mW | r14 |
+| Synthesized cells | | 73,155 | r14 |
 | Outline | height 1.5 x width, 66% start | 220.158 x 330.210 um, 65.9% start; die = core | frozen at 51e5d5e |
 
-Figures come from run r09, the whole sign-off (`make signoff`) on a clean
-build of commit 8e0da1f with the pending list of commit 1d71a97, with the verdict SIGNOFF FAIL: the deck's only
-failure was a pending row that nothing failed under, since removed, and the
-transition limits and the mutant score stay open. Run r10 is a trial of the
-transition ECO on r09's routed database, not yet in the chain to the final
-database. Every open item stands in [signoff/pending](signoff/pending), and
-[runs/](runs/) holds each run's record.
+Figures come from run r14, the whole sign-off (`make signoff`) on a clean
+clone of commit 72ddede, and r15, the deck on a second draw of its windows on
+the same GDS. Commits after 72ddede change only records, documents and the
+pending list. Every open item stands in [signoff/pending](signoff/pending),
+and [runs/](runs/) holds each run's record. No release has been made: the
+release run of the sign-off command has not been run on any build, and no
+release tag exists.
 
 Documents
 ---------
