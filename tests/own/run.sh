@@ -48,11 +48,11 @@ for check in $checks; do
       bad=$work/hold.odb
       broken=$(break_copy $check hold_upsize.tcl "$database" "$bad") && input=OWN_DB=$bad ;;
     clock-check)
-      # The good database misses the memory lead at FF as well, so the FAIL line must name
-      # the memory whose clock was delayed.
+      # The FAIL line must name the memory whose clock was delayed as the one with the least
+      # input hold slack.
       bad=$work/clock.odb
       broken=$(break_copy $check late_memory_clock.tcl "$database" "$bad") && input=OWN_DB=$bad \
-        && expected=$(echo "$broken" | sed -n 's/^BROKEN  clock of \([^ ]*\) .*/least at \1,/p') \
+        && expected=$(echo "$broken" | sed -n 's/^BROKEN  clock of \([^ ]*\) .*/at \1 (lead/p') \
         && { [ -n "$expected" ] || { broken="no memory name in: $broken"; false; }; } ;;
     memory-power-check)
       bad=$work/instances.tsv

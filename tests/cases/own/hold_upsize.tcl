@@ -12,8 +12,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# HOLD CELLS AT TWICE THEIR WIDTH
-# Each takes the narrowest buffer of its Vt that is at least twice as wide, as a later
+# HOLD CELLS AT THREE TIMES THEIR WIDTH
+# Each takes the narrowest buffer of its Vt that is at least three times as wide, as a later
 # repair might size it.
 set resized 0
 foreach inst [$block getInsts] {
@@ -24,13 +24,13 @@ foreach inst [$block getInsts] {
     }
     set wider NULL
     foreach candidate [lsort -integer -index 0 [dict get $buffers $vt]] {
-        if {[lindex $candidate 0] >= 2 * [$master getWidth]} {
+        if {[lindex $candidate 0] >= 3 * [$master getWidth]} {
             set wider [lindex $candidate 1]
             break
         }
     }
     if {$wider eq "NULL" || ![$inst swapMaster $wider]} {
-        error "[$inst getName] cannot take a buffer twice the width of [$master getName]"
+        error "[$inst getName] cannot take a buffer three times the width of [$master getName]"
     }
     incr resized
 }
@@ -39,4 +39,4 @@ if {$resized == 0} {
 }
 
 write_db $::env(EMAP_OUT)
-puts "BROKEN  $resized hold cells at twice their width"
+puts "BROKEN  $resized hold cells at three times their width"

@@ -16,6 +16,7 @@ if {$cut eq "NULL"} {
     error "no stitched scan flop in $::env(EMAP_IN)"
 }
 set enable_net [[$cut findITerm SE] getNet]
+$enable_net setDoNotTouch 0
 [$cut findITerm SE] disconnect
 
 write_db $::env(EMAP_OUT)
