@@ -86,3 +86,11 @@ What failed or was not checked
   rests 8 of its 89,251 compare points on 20,000 random cycles, as the
   command notes.
 - ``signoff run --release`` was not run on this build.
+- ``make own-selftest`` on this database first passed on the hold-area
+  check's broken input (hold cells at twice their width gave 6.55%, under
+  7%), and could not break the scan check's input (the flow now holds the
+  scan-enable nets) or match the clock check's new failure line. With the
+  inputs and runner fixed, every one of the 7 checks fails on its broken
+  input::
+
+      SELFTEST PASS: 7 checks failed on their bad inputs
