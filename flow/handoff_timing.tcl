@@ -64,7 +64,7 @@ proc clock_pins {pins} {
     return $found
 }
 
-# Written constraints do not load sign-off's helper that measures the mean arrival.
+# Written constraints do not load sign-off's procedure that measures the mean arrival.
 if {[info commands mean_clock_arrival] eq ""} {
     source /opt/signoff/sdc.tcl
 }
