@@ -328,8 +328,8 @@ Power and clock structure
 -------------------------
 
 - Rails on M1 and M2, straps on M5 and M6 over the cells and over the
-  memories' M4 supply pins, and a mesh on M8 and M9 with the block's supply
-  pins on M9. No signal goes above M7.
+  memories' M4 supply pins, and a mesh on M8 and M9 whose straps are the
+  block's supply pins. No signal goes above M7.
 - The estimate is about 250 mW. The memories' Liberty gives 2.69 pJ of clock
   energy a cycle, 3.8 mW each at 1.40 GHz, against the 2.5 mW a memory that
   the IR target is set at.

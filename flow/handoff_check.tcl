@@ -97,7 +97,9 @@ switch $view {
         }
         fail_if {$pins != $::env(EMAP_PINS)} "$pins pins, not $::env(EMAP_PINS)"
         foreach net {VDD VSS} {
-            fail_if {![dict exists $supply "$net M9"]} "no $net pin on M9"
+            foreach layer {M8 M9} {
+                fail_if {![dict exists $supply "$net $layer"]} "no $net pin on $layer"
+            }
         }
 
         # OBSTRUCTIONS BY LAYER

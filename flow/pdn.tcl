@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 over cells and memories, a sparse M7 layer that
-# carries the stack to the M8 and M9 mesh, and the block's supply pins on M9.
+# carries the stack to the M8 and M9 mesh, and the block's supply pins on M8 and M9.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -42,9 +42,10 @@ pdngen -dont_add_pins
 
 # SUPPLY PINS
 # The core fills the die, so pdngen would make a pin of every rail and strap that touches
-# its edge. The block's supply pins are made here from the M9 straps alone.
+# its edge. The block's supply pins are made here from the M8 and M9 mesh alone, so that
+# the chip's grid can join the block on either layer.
 set block [ord::get_db_block]
-set top [[ord::get_db_tech] findLayer M9]
+set mesh [lmap name {M8 M9} { [ord::get_db_tech] findLayer $name }]
 foreach net {VDD VSS} {
     set net_object [$block findNet $net]
     set bterm [lindex [$net_object getBTerms] 0]
@@ -55,9 +56,9 @@ foreach net {VDD VSS} {
     $bterm setIoType INOUT
     foreach wire [$net_object getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $top} continue
+            if {[$box isVia] || [$box getTechLayer] ni $mesh} continue
             set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin $top [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
             $pin setPlacementStatus FIRM
         }
     }
