@@ -339,3 +339,13 @@ Power and clock structure
 - The ``clk_core`` root buffer sits in lane 1's band north of its pin, and
   the pin-to-root net runs on M7. Trunk nets route on M6 and M7, leaf nets on
   M2 to M5. ``clk_ahb`` has a small tree of its own in the north-west.
+- Every register on a port path stands within 5% of the period (35.7 ps) of
+  the register mean, since the port budgets count from that mean. The tree
+  builder balances a clock gate's own subtree against the free branches only
+  coarsely, and the memory branches load the trunk nets above some gates
+  after the tree is built. In run r14, lane 1's output registers, all behind
+  one gate that happened to be an RVT cell, sat 33 ps after the mean at SS,
+  the latest 36.3 ps. So on the routes, a gate whose port registers arrive
+  more than 10 ps after the mean takes, with the tree buffers below it, the
+  SLVT flavour of its cell, which shares the layout and needs no new wire.
+  Run r16 records this and the trials that did not serve.

@@ -86,6 +86,111 @@ for {set round 1} {1} {incr round} {
 }
 close $log
 
+# PORT REGISTER GATES ON THE ROUTES
+# The port budgets count from the mean clock arrival at all registers, and each register on
+# a port path must stand within 5% of the period of that mean. The tree builder balances a
+# gate's own subtree against the free branches only coarsely, and the memory branches load
+# the trunk nets above some gates after the tree is built: in r14 the output registers of
+# lane 1, all behind one gate, arrived 33 ps after the mean at SS, the latest 36.3 ps, and
+# that gate was an RVT cell where lane 0's is LVT. Moving the gate to another trunk net, or
+# the buffer before it along its wire, did not bring them nearer (r16). So a gate whose
+# port registers arrive more than port_gate_tolerance after the mean here takes, with every
+# tree buffer below it, the fastest threshold voltage of its own cell. The flavours share
+# their layout, so no wire changes; the hold ECO that follows sees the registers' new
+# arrival.
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set from [driver $net]
+        if {$from eq "NULL"} break
+        set source [$from getInst]
+        if {[string match ICG* [[$source getMaster] getName]]} {
+            return $source
+        }
+        set iterm [through_input $source]
+        if {$iterm eq "NULL"} break
+        set net [$iterm getNet]
+    }
+    return ""
+}
+
+proc port_gate_groups {} {
+    set block [ord::get_db_block]
+    set ends [concat \
+        [get_fanout -from [get_ports {hin_valid[*] hin_data[*]}] -endpoints_only -flat] \
+        [get_fanin -to [get_ports {hout_valid[*] hout_data[*] hout_cmd[*] core_ready}] -startpoints_only -flat]]
+    set groups {}
+    foreach cell [get_cells -of_objects $ends] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+        set gate [gate_of $inst]
+        if {$gate eq ""} continue
+        dict set groups $gate $inst 1
+    }
+    return $groups
+}
+
+proc group_arrival {insts} {
+    set times {}
+    foreach inst $insts {
+        set time [clock_arrival [get_pins "[$inst getName]/CLK"]]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc report_port_gates {log title gates} {
+    set mean [mean_clock_arrival clk_core]
+    puts $log [format "%s: register mean %.1f ps" $title $mean]
+    set offsets {}
+    dict for {gate members} $gates {
+        set offset [expr {[group_arrival [dict keys $members]] - $mean}]
+        dict set offsets $gate $offset
+        puts $log [format "  %-45s %4d port registers, %+.1f ps from the mean" [$gate getName] [dict size $members] $offset]
+    }
+    return $offsets
+}
+
+# The gate and the tree buffers below it, down to the registers.
+proc gate_tree {gate} {
+    set found [list $gate]
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni [concat $::clock_buffers $::clock_root_cell]} continue
+            lappend found $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+    return $found
+}
+
+set port_log [open $reports/route_clock.port_gates.txt w]
+set gates [port_gate_groups]
+set offsets [report_port_gates $port_log "before" $gates]
+set swapped 0
+dict for {gate offset} $offsets {
+    if {$offset <= $port_gate_tolerance} continue
+    foreach inst [gate_tree $gate] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] || $vt eq "SL"} continue
+        set fast [[ord::get_db] findMaster ${stem}SL]
+        if {$fast eq "NULL"} continue
+        $inst swapMaster $fast
+        incr swapped
+        puts $port_log [format "  %-45s %-26s to %s" [$inst getName] $master ${stem}SL]
+    }
+}
+if {$swapped} {
+    report_port_gates $port_log "after" $gates
+}
+close $port_log
+
 # ROUTED TIMING AT SS
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/route_clock.SS.electrical.txt
 report_worst_slack -max -digits 1 > $reports/route_clock.SS.slack.txt

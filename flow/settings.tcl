@@ -122,6 +122,9 @@ set memory_branch_reach 60.0
 set clock_pin_access 2.0
 # Each memory's lead at FF must leave every input of it this much hold slack.
 set memory_hold_margin 10.0
+# A clock gate whose port registers arrive more than this after the register mean on the
+# routes, in ps, takes the fastest threshold voltage for itself and the tree below it.
+set port_gate_tolerance 10.0
 
 # REPAIR BEHIND THE TREE
 set dont_use_after_tree [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
