@@ -168,6 +168,16 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      - Deck clean on its 157 windows
      - As r14
      - As r14
+   * - `r16 <r16_port_register_skew_trials.rst>`_
+     - 72ddede to 0529327
+     - Trials A to G; G to the final database
+     - +9.3 (flow, G)
+     - 0 (G)
+     - +16.3 SS, +5.2 FF (flow, G)
+     - As r14 (G)
+     - 0 (G)
+     -
+     -
 
 Layout picture
 --------------
