@@ -141,12 +141,21 @@ foreach bterm [$block getBTerms] {
 set misplaced {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
+    # Supply pins are the straps of the M8 and M9 mesh, and each supply has pins on both.
     if {[$bterm getSigType] in {POWER GROUND}} {
+        set layers {}
         foreach pin [$bterm getBPins] {
             foreach box [$pin getBoxes] {
-                if {[[$box getTechLayer] getName] ne "M9"} {
-                    lappend misplaced "$name not on M9"
+                set layer [[$box getTechLayer] getName]
+                dict set layers $layer 1
+                if {$layer ni {M8 M9}} {
+                    lappend misplaced "$name on $layer, off the M8 and M9 mesh"
                 }
+            }
+        }
+        foreach layer {M8 M9} {
+            if {![dict exists $layers $layer]} {
+                lappend misplaced "$name has no pin on $layer"
             }
         }
         continue
