@@ -178,6 +178,36 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      - 0 (G)
      -
      -
+   * - `r17 <r17_release_signoff.rst>`_
+     - e539bf9
+     - Whole sign-off of release 1.0, recorded
+     - +15.0 (sign-off), +9.3 (flow)
+     - 0
+     - +5.6 (sign-off)
+     - Router checker clean
+     - 0
+     - 138,635
+     - 74.3%
+   * - `r18 <r18_release_run.rst>`_
+     - 6563b65
+     - Release run on r17's build
+     - As r17
+     - 0
+     - As r17
+     - As r17
+     - As r17
+     - As r17
+     - As r17
+   * - `r19 <r19_release_handoff.rst>`_
+     - 6563b65
+     - Hand-off views from r17's final database
+     - +15.05 (hand-off timing)
+     -
+     - +5.56 (hand-off timing, FF)
+     -
+     -
+     -
+     -
 
 Layout picture
 --------------
@@ -185,4 +215,4 @@ Layout picture
 The README's picture, ``layout.png``, is a copy of
 ``build/emap/final/emap.png`` that ``make picture`` scales down after
 ``make final``. The drawing is made by ``flow/picture.tcl``. The current copy
-comes from the final database of run r14.
+comes from the final database of run r17.

@@ -16,42 +16,82 @@ registers of lane 0 (green) fill the band between rows N and M, and those of
 lane 1 (yellow) the band between rows M and S. Other cells are grey, and the
 pink lines are the M7 power straps.
 
-The design is **not signed off**. The whole sign-off run r14 gives SIGNOFF
-FAIL: the port-register skew misses by 0.6 ps on 8 of 2,629 registers, the
-mutant score is 25 of 30 against 26, and the only other failure is a pending
-row that nothing failed under, since removed. The table gives where each
-target stands.
+The design is **not signed off**. Release 1.0 (tag `v1.0`, commit 6563b65)
+is judged by the whole sign-off r17 (`make signoff`), which gives SIGNOFF OPEN:
+26 checks pass, and the mutant score, 25 of 30 against the bar of 26, stays
+open. The release run r18 of the sign-off command on the same build gives
+SIGNOFF FAIL: its bars allow no open item, so the mutants check fails there,
+and the other 27 checks pass. The table gives where each target stands, and
+the release section below what is signed off and what is open.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup, every mode, with aging | met | +15.0 ps (sign-off slack, 36 of 36 items); +9.3 ps at SS in the flow's own report | r14 |
-| Hold, every mode, with aging | met | +5.4 ps (sign-off slack); +16.3 ps at SS, +5.2 ps at FF in the flow's own report | r14 |
-| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs and in both modes' port tables, met within the setup figure | r14 |
-| Port registers against the register mean | within 5% of the period (35.7 ps) | **36.3 ps**, 8 of 2,629 over (pending) | r14 |
-| Latency | at most 13 cycles | 12 | bench `workload`, r14 |
-| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r14 |
-| SLVT share | at most 25% of cells | 11.1% | r14, own check |
-| Hold buffers | under 7% of cell area | 3.39% (8,543 cells) | r14, own check |
-| Static IR drop | 2.5% per rail | 0.61% VDD, 0.64% VSS | r14 |
-| Memory power against the IR figure | 2.5 mW a memory | at least 3.91 mW, so the IR run is not optimistic | r14, own check |
-| Maximum transition | 80 ps data, 60 ps clock | met in both modes at SS, TT and FF | r14 |
-| Memory clock lead at FF | each memory input keeps 10 ps of hold slack (plan) | least 30.2 ps of slack; leads 28.6 to 80.9 ps | r14, own check |
-| Clock trunk and leaf layers | trunk on M6 and M7, leaves on M2 to M5, beyond pin access | 0 of 1,024 trunk nets and 0 of 1,977 leaf nets off their layers | r14, own check |
-| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck clean on two draws of 157 windows; LVS pass | r14, r15 |
-| Equivalence, routed netlist to RTL | proved | proved | r14 |
-| Mutants | 26 of 30, 14 of 20 | **25 of 30** (pending), 17 of 20 | r14 |
-| Coverage | 90% lines and branches | 100%, 100% | r14 |
-| Power | | 173.3 mW | r14 |
-| Synthesized cells | | 73,155 | r14 |
+| Setup, every mode, with aging | met | +15.0 ps (sign-off slack, 36 of 36 items); +9.3 ps at SS in the flow's own report | r17 |
+| Hold, every mode, with aging | met | +5.6 ps (sign-off slack); +16.3 ps at SS, +5.2 ps at FF in the flow's own report | r17 |
+| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs and in both modes' port tables, met within the setup figure | r17 |
+| Port registers against the register mean | within 5% of the period (35.7 ps) | 15.2 ps at SS, 16.6 ps at FF, 0 of 2,629 over | r17 |
+| Latency | at most 13 cycles | 12 | bench `workload`, r17 |
+| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r17 |
+| SLVT share | at most 25% of cells | 11.1% | r17, own check |
+| Hold buffers | under 7% of cell area | 3.39% (8,543 cells) | r17, own check |
+| Static IR drop | 2.5% per rail | 0.61% VDD, 0.64% VSS | r17 |
+| Memory power against the IR figure | 2.5 mW a memory | at least 3.91 mW, so the IR run is not optimistic | r17, own check |
+| Maximum transition | 80 ps data, 60 ps clock | met in both modes at SS, TT and FF | r17 |
+| Memory clock lead at FF | each memory input keeps 10 ps of hold slack (plan) | least 30.4 ps of slack; leads 28.4 to 80.7 ps | r17, own check |
+| Clock trunk and leaf layers | trunk on M6 and M7, leaves on M2 to M5, beyond pin access | 0 of 1,024 trunk nets and 0 of 1,977 leaf nets off their layers | r17, own check |
+| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck clean on 157 windows; LVS pass | r17 |
+| Equivalence, routed netlist to RTL | proved | proved | r17 |
+| Mutants | 26 of 30, 14 of 20 | **25 of 30** (pending), 17 of 20 | r17 |
+| Coverage | 90% lines and branches | 100%, 100% | r17 |
+| Power | | 173.3 mW | r17 |
+| Synthesized cells | | 73,155 | r17 |
 | Outline | height 1.5 x width, 66% start | 220.158 x 330.210 um, 65.9% start; die = core | frozen at 51e5d5e |
 
-Figures come from run r14, the whole sign-off (`make signoff`) on a clean
-clone of commit 72ddede, and r15, the deck on a second draw of its windows on
-the same GDS. Commits after 72ddede change only records, documents and the
-pending list. Every open item stands in [signoff/pending](signoff/pending),
-and [runs/](runs/) holds each run's record. No release has been made: the
-release run of the sign-off command has not been run on any build, and no
-release tag exists.
+Figures come from run r17, the whole sign-off (`make signoff`) on a clean
+clone of commit e539bf9. The release commit 6563b65 adds to it only the
+placed-design check's rule for the new M8 supply pins (rerun on r17's build,
+passing) and r17's figures record. Every open item stands in
+[signoff/pending](signoff/pending), and [runs/](runs/) holds each run's
+record.
+
+Release 1.0
+-----------
+
+Tag `v1.0` names commit 6563b65. On it:
+
+- `make signoff` (run r17, on a clean clone of e539bf9, the same design and
+  flow): SIGNOFF OPEN. Signed off by the command: size, structure,
+  placement, design, bench, grid, crossings, coverage, equivalence, macros,
+  LVS, parasitics, electrical, slack, corners, power, rtl, gatesim, IR,
+  routing, DRC, exceptions, constrained, clocks, SDC and goals (26 checks).
+  Open: mutants, 25 of 30 caught against 26 (17 of 20 in control logic
+  against 14 passes); the pending row gives the five survivors and why no
+  bench reaches them. Not applicable: lock (``signoff lock`` on the commit
+  passes), frozen, antenna, rebuilt, levels, faults and record.
+- `signoff run signoff/emap.toml --release` on r17's build (run r18):
+  SIGNOFF FAIL. The same 26 checks pass, and record as well (every figure
+  within its bound of r17's record). Mutants fails, since the release bars
+  allow no pending row. Not applicable: lock, frozen, antenna, rebuilt,
+  levels and faults.
+- The project's own checks pass on r17's database (utilization, SLVT share,
+  hold cells, memory clock lead, memory power, scan chains, clock layers), as
+  do the model, reset and equivalence checks. The placed-design check failed
+  in r17 on the new M8 supply pins and passes with the release commit's rule.
+- `make handoff` (run r19) built every view from r17's final database and
+  read each back: GDS, the routed database and its DEF, the LEF abstract
+  (pins on the edges, supply pins on M8 and M9, obstructions on M1 to M9),
+  the routed netlist, the SPEF, Liberty at SS, TT and FF, the SDC of each
+  mode at each corner, the long-life overlay, the clock-wire report with its
+  verdict, the scan chains, the model comparison and the pin table, all
+  passing their read-back. [doc/integration.rst](doc/integration.rst) takes
+  its figures from r19.
+
+The design is not signed off, because the mutants check is open: three of the
+five surviving mutants change counter values that no bench run reaches (after
+2^24 or more events), and the simulator that the check uses cannot preset the
+counters. What stays open beyond that check is listed in the runs' records:
+equivalence with scan_en at 0 only, 8 compare points on random cycles, and
+the deck on 157 of 782 windows.
 
 Documents
 ---------
