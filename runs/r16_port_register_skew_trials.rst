@@ -11,8 +11,8 @@ of them is a sign-off run, except the timing group named at the end.
 Cause
 -----
 
-We grouped the port registers by the clock gate that they hang behind and
-timed each group against the register mean at the tree stage (placement
+The port registers were grouped by the clock gate that they hang behind, and
+each group was timed against the register mean at the tree stage (placement
 estimate), after the hold repair before routing, and on r14's final database
 with sign-off's SS parasitics.
 
