@@ -199,7 +199,8 @@ route: $(BUILD)/9_4_route_repair.odb
 # The stages route_clock and eco_slew above. route_clock sizes the tree's own drivers of the
 # clock nets that come out of extraction near the clock limit and adds no cell to a clock
 # net; a clock gate whose port registers arrive late against the register mean takes, with
-# the tree below it, the fastest threshold voltage of its cells. eco_slew takes the data pins over the transition limits at SS, with the case on
+# the tree below it, the fastest threshold voltage of its cells. eco_slew takes the data
+# pins over the transition limits at SS, with the case on
 # scan_en lifted: their drivers take stronger cells of their own kind, and a driver at its
 # strongest gets a buffer halfway along its wire.
 
