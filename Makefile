@@ -269,9 +269,15 @@ picture: $(FINAL)/emap.png
 # CI FLOW
 # The flow at full size through detailed routing, its repair and both ECOs, held to its
 # constraints, macros, supplies, routes and slack at both corners.
+# A check that stops without its verdict, such as on a crash or a full disk, shows the end of
+# its log, and only its own pass line passes.
+ci_check = EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt $(2) $(CHECK_RUN) flow/ci_check.tcl > $(REPORTS)/ci_check.$(1).txt 2>&1 \
+	|| { grep -E '^(FAIL|CI FLOW|note)' $(REPORTS)/ci_check.$(1).txt; echo "ci-flow: the check at $(1) failed; its log ends:"; tail -15 $(REPORTS)/ci_check.$(1).txt; exit 1; }; \
+	grep -E '^(FAIL|CI FLOW|note)' $(REPORTS)/ci_check.$(1).txt && grep -q '^CI FLOW PASS' $(REPORTS)/ci_check.$(1).txt
+
 ci-flow: $(BUILD)/9_7_eco_hold.odb
-	EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.SS.txt | grep -E '^(FAIL|CI FLOW|note)'
-	EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast $(CHECK_RUN) flow/ci_check.tcl 2>&1 | tee $(REPORTS)/ci_check.FF.txt | grep -E '^(FAIL|CI FLOW|note)'
+	$(call ci_check,SS,)
+	$(call ci_check,FF,SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast)
 
 include handoff.mk
 

@@ -63,7 +63,14 @@ equiv:
 # early sign-off run on the placed design before routing starts.
 CI_STEPS := model-check reset-x-check check early signoff-ci ci-flow equiv
 
+# The build at full size takes about 5 GB. A full disk stops a layout check without its
+# verdict, late in the run, so the space is checked first.
+CI_DISK_GB := 8
+
 ci:
+	@free=$$(df -Pk . | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	echo "ci: $$free GB free on the build's disk"; \
+	if [ $$free -lt $(CI_DISK_GB) ]; then echo "ci: FAIL, the build needs $(CI_DISK_GB) GB"; exit 1; fi
 	@mkdir -p $(CI_LOGS)
 	@for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
