@@ -243,6 +243,7 @@ $(REPORTS)/route.%.txt: $(BUILD)/10_final.odb flow/report_stage.tcl
 
 FINAL := $(BUILD)/final
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+STREAM_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
@@ -252,7 +253,7 @@ $(FINAL)/emap.def: $(BUILD)/10_final.odb
 
 # The memories have no layout in the kit, so their cells may stay empty.
 $(FINAL)/emap.gds: $(BUILD)/10_final.odb flow/stream_gds.py
-	$(call run_timed,stream_gds,klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(FINAL)/emap.def -rd top=$(TOP) \
+	$(call run_timed,stream_gds,klayout -zz -rd tech=$(STREAM_TECH) -rd def_file=$(FINAL)/emap.def -rd top=$(TOP) \
 		-rd "cells=$(CELL_GDS)" -rd "lefs=$(STREAM_LEFS)" -rd "allow_empty=fakeram_" -rd out=$@ -r flow/stream_gds.py)
 
 # The display controls and highlights need the GUI, which runs offscreen. At 0.1 um a pixel

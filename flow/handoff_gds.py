@@ -1,8 +1,10 @@
+import re
 import sys
 
 import klayout.db as kdb
 
-gds_file, top_name, empty_allowed, pins, instances, out_file = sys.argv[1:7]
+gds_file, top_name, empty_allowed, pins, instances, out_file, tech_file = sys.argv[1:8]
+cell_files = sys.argv[8:]
 
 layout = kdb.Layout()
 layout.read(gds_file)
@@ -29,6 +31,32 @@ for index in layout.layer_indexes():
         labels.add(shape.text_string)
 if len(labels) != int(pins):
     failures.append(f"{len(labels)} pin labels, not {pins}")
+
+# LAYERS
+# Every shape lies on a layer of the kit: one that its cells' layouts use, or one that the
+# technology's map gives the routing, pins, labels and outline.
+kit_layers = set()
+for name in cell_files:
+    cells = kdb.Layout()
+    cells.read(name)
+    for index in cells.layer_indexes():
+        info = cells.get_info(index)
+        kit_layers.add((info.layer, info.datatype))
+tech = kdb.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+kit_layers.update(re.findall(r"(\d+)/(\d+)", options.lefdef_config.layer_map.to_string()))
+kit_layers = {(int(layer), int(datatype)) for layer, datatype in kit_layers}
+foreign = []
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if (info.layer, info.datatype) in kit_layers:
+        continue
+    if top.begin_shapes_rec(index).at_end():
+        continue
+    foreign.append(f"{info.layer}/{info.datatype}")
+if foreign:
+    failures.append(f"shapes on layers outside the kit: {', '.join(foreign)}")
 
 box = top.dbbox()
 figures = (f"top {top_name}, {placed} instances, {layout.cells()} cells, {len(labels)} pin labels, "

@@ -22,6 +22,12 @@ tech.load(tech_file)
 options = tech.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(name) for name in lef_files]
 options.lefdef_config.read_lef_with_def = False
+
+# Placement blockages and regions steer the placer and are no mask shapes. The kit's layer map
+# names no layer for them, so the writer would give them a free layer number, which a chip's
+# own layers may use.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
 layout = pya.Layout()
 here = os.getcwd()
 os.chdir(os.path.dirname(os.path.abspath(def_file)))
