@@ -208,6 +208,36 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      -
      -
      -
+   * - `r20 <r20_ci_full_disk.rst>`_
+     - 3bfe040
+     - CI, stopped in the flow check on a full disk
+     - +9.3 (flow, rehearsal)
+     - 0
+     - +16.3 SS (flow, rehearsal)
+     - As r17
+     - 0
+     - As r17
+     - As r17
+   * - `r21 <r21_signoff_gds_layers.rst>`_
+     - b49fa35
+     - Whole sign-off, GDS on the kit's layers
+     - +15.0 (sign-off), +9.3 (flow)
+     - 0
+     - +5.6 (sign-off)
+     - Router checker clean
+     - 0
+     - 138,635
+     - 74.3%
+   * - `r22 <r22_handoff_gds_layers.rst>`_
+     - b49fa35
+     - Hand-off views from r21's final database
+     - +15.05 (hand-off timing)
+     -
+     - +5.56 (hand-off timing, FF)
+     -
+     -
+     -
+     -
 
 Layout picture
 --------------
@@ -215,4 +245,4 @@ Layout picture
 The README's picture, ``layout.png``, is a copy of
 ``build/emap/final/emap.png`` that ``make picture`` scales down after
 ``make final``. The drawing is made by ``flow/picture.tcl``. The current copy
-comes from the final database of run r17.
+comes from the final database of run r17, which r21 repeated byte for byte.

@@ -47,3 +47,16 @@ Noticed and not read
   sign-off times them.
 - The GDS reaches 23 nm below the die and 8 um above it (the M5 strap ends and
   the soft placement blockages of the memory channels), as in r13.
+
+Correction
+----------
+
+The first item above compared two different layouts. The 451.7 ps came from
+the views' timing of a development build made before the port-register fix
+(its hout registers spread over 40.3 ps), not from this run. In this run's
+own files (``timing_func_SS.txt`` and ``timing_views_SS.txt`` in the hand-off
+work folder), the latest register ahead of ``hout_*`` moves from 452.4 ps to
+429.8 ps, by 22.6 ps, as the mean moves from 437.4 to 414.9 ps, and the
+spread of those registers stays 18.4 ps. Nothing in the models is left to
+explain. The second item is answered by run r21, whose GDS holds no
+placement blockages.

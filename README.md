@@ -50,9 +50,12 @@ the release section below what is signed off and what is open.
 Figures come from run r17, the whole sign-off (`make signoff`) on a clean
 clone of commit e539bf9. The release commit 6563b65 adds to it only the
 placed-design check's rule for the new M8 supply pins (rerun on r17's build,
-passing) and r17's figures record. Every open item stands in
-[signoff/pending](signoff/pending), and [runs/](runs/) holds each run's
-record.
+passing) and r17's figures record. Run r21, the same sign-off on a clean clone
+of b49fa35, which streams the GDS on the kit's layers alone, gave the same
+verdict and figures (27 checks passed, the record check among them: every
+main figure within 2% of r17's), with the same final database and netlist.
+Every open item stands in [signoff/pending](signoff/pending), and
+[runs/](runs/) holds each run's record.
 
 Release 1.0
 -----------
@@ -85,6 +88,12 @@ Tag `v1.0` names commit 6563b65. On it:
   verdict, the scan chains, the model comparison and the pin table, all
   passing their read-back. [doc/integration.rst](doc/integration.rst) takes
   its figures from r19.
+
+After the release, b49fa35 leaves the placement blockages out of the GDS
+(release 1.0's GDS carried them on layer 31/0, up to 8 um above the die), and
+the hand-off's GDS read-back fails on any layer outside the kit. Runs r21
+(`make signoff`, SIGNOFF OPEN on the mutants alone) and r22 (`make handoff`,
+every view read back, all but the GDS byte for byte r19's) cover it.
 
 The design is not signed off, because the mutants check is open: three of the
 five surviving mutants change counter values that no bench run reaches (after
