@@ -4,8 +4,7 @@ r21: whole sign-off with the GDS on the kit's layers
 ``make signoff SIGNOFF_ARGS="-j 6"`` on a clean clone of commit b49fa35, 8
 layout threads, without ``--record``, so that the record check compares the
 run with ``runs/signoff.csv`` (r17's figures). The flow to GDS took 7 minutes
-and the sign-off command 68; a CI rehearsal ran beside it for 18 minutes
-of it.
+and the sign-off command 68, with a CI rehearsal beside it for 18 of them.
 
 b49fa35 streams the GDS without placement blockages and regions (r17's GDS
 held the channels' blockages on layer 31/0, up to 8 um above the die), and
