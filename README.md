@@ -139,4 +139,6 @@ Tools needed: the `signoff` command, which is the project's sign-off, and the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator,
 ImageMagick (for the README's picture) and the ASAP7 platform of
-OpenROAD-flow-scripts. `build/` may be a link to a folder elsewhere.
+OpenROAD-flow-scripts. `build/` may be a link to a folder elsewhere. The
+build takes about 5 GB for CI and 11 GB for `make signoff` and `make handoff`;
+`make ci` stops at once with under 8 GB free on its disk.
