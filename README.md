@@ -52,8 +52,9 @@ clone of commit e539bf9. The release commit 6563b65 adds to it only the
 placed-design check's rule for the new M8 supply pins (rerun on r17's build,
 passing) and r17's figures record. Run r21, the same sign-off on a clean clone
 of b49fa35, which streams the GDS on the kit's layers alone, gave the same
-verdict and figures (27 checks passed, the record check among them: every
-main figure within 2% of r17's), with the same final database and netlist.
+verdict and figures, with the same final database and netlist; 27 checks
+passed there, one more than in r17, since the record check now compares the
+run with r17's figures (each within 2%).
 Every open item stands in [signoff/pending](signoff/pending), and
 [runs/](runs/) holds each run's record.
 
