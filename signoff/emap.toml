@@ -140,3 +140,12 @@ max = 220.159
 figure = "core_height_um"
 min = 330.209
 max = 330.211
+
+# COUNTING BENCH
+# Both lanes count one locator's events past 2^24 through the ports, which takes each run
+# one to three minutes. The command counts an extra bench for the coverage and mutants checks
+# alone, and the release bars leave it out, so the release run judges the main bench alone.
+[[extra_bench]]
+top = "emap_count_tb"
+files = ["model/emap_ref.sv", "tb/emap_count_tb.sv"]
+plusargs = ["+test=hits", "+test=misses"]
