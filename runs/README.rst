@@ -4,6 +4,9 @@ Runs
 Each run is at full size (two lanes, 24 memories) at SS for setup and at SS
 and FF for hold, with the long-life overlay, 5% OCV and the specification's
 uncertainty. Slack figures before the clock tree use ideal clocks.
+Records from r23 on name the version of the sign-off command that made them,
+which is the first line of its log, because a new version can change a
+check's time or verdict. The logs of r17, r18 and r21 show version 1.6d.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +237,17 @@ uncertainty. Slack figures before the clock tree use ideal clocks.
      - +15.05 (hand-off timing)
      -
      - +5.56 (hand-off timing, FF)
+     -
+     -
+     -
+     -
+
+   * - `r23 <r23_constraint_audit_time.rst>`_
+     - b49fa35
+     - Constraint audit alone on r21's build, timed
+     - As r21
+     -
+     - As r21
      -
      -
      -

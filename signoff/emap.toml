@@ -1,4 +1,11 @@
 include = ["signoff/emap.limits.toml", "signoff/emap.power.toml"]
+
+# The constraint audit of each mode at SS is one single-threaded timer run that traces every
+# port before and after the exceptions. It took 44 minutes alone (run r23) and 54 within a whole
+# sign-off (r21). A clean-checkout run on another machine was stopped at the default 60 minutes
+# where r23 stood after 27, which puts its audit near 100 minutes, so every time-out gets three
+# times its default.
+patience = 3
 design = "design.json"
 
 [files]
