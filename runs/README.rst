@@ -253,10 +253,52 @@ check's time or verdict. The logs of r17, r18 and r21 show version 1.6d.
      -
      -
 
+   * - `r24 <r24_counting_bench_mutants.rst>`_
+     - a905016, 5f773f0
+     - Counting bench, coverage and mutants alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r25 <r25_release_1_1_signoff.rst>`_
+     - 5f773f0
+     - Whole sign-off of release 1.1, SIGNOFF PASS
+     - +15.0 (sign-off), +9.3 (flow)
+     - 0
+     - +5.6 (sign-off)
+     - Router checker clean
+     - 0
+     - 138,635
+     - 74.3%
+   * - `r26 <r26_release_1_1_release_run.rst>`_
+     - 5f773f0
+     - Release run on r25's build, SIGNOFF FAIL (mutants)
+     - As r25
+     - 0
+     - As r25
+     - As r25
+     - As r25
+     - As r25
+     - As r25
+   * - `r27 <r27_release_1_1_deck_second_draw.rst>`_
+     - 5f773f0
+     - Deck, second draw of windows, on r25's build
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Layout picture
 --------------
 
 The README's picture, ``layout.png``, is a copy of
 ``build/emap/final/emap.png`` that ``make picture`` scales down after
 ``make final``. The drawing is made by ``flow/picture.tcl``. The current copy
-comes from the final database of run r17, which r21 repeated byte for byte.
+comes from the final database of run r17, which r21 and r25 repeated byte
+for byte.
