@@ -129,8 +129,9 @@ What each survivor changes
   reset got 9 on both, since the fabric side sampled both answers on one
   clk_ahb edge. Its last run in the check (``mutants/runs/24.log.cmd``) is
   ``test=hits``, which ends in BENCH PASS.
-- 0: wrong only after 2^36 misses of locator 14, 2^35 cycles, out of reach
-  of any run.
+- 0: wrong only after 2^37 misses of locator 14, when the top part's
+  increment first reads its bit 36 as 0. That takes 2^36 cycles, out of
+  reach of any run.
 - 12 and 30 change no port, as in r21; the prover left both undecided within
   its time limit.
 

@@ -92,7 +92,7 @@ bench and longer time-outs, and changes no RTL, layout script or constraint.
   hand-off views of r22 stand for this release.
 
 Four mutants of the draw over all modules survive both benches. One reads
-bit 36 of miss counter 14 as 0, which shows only after 2^36 misses. One
+bit 36 of miss counter 14 as 0, which shows only after 2^37 misses. One
 leaves the part-2 carry of miss counter 2 set for one cycle when a core
 reset meets the count passing 2^24, which changes only the number of wait
 states of an ERROR answer, and the specification leaves that free. Two
