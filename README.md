@@ -155,4 +155,5 @@ OpenROAD-flow-scripts. `build/` may be a link to a folder elsewhere. The
 build takes about 5 GB for CI and 11 GB for `make signoff` and `make handoff`;
 `make ci` stops at once with under 8 GB free on its disk. On a clean clone
 of 5f773f0 with an empty HOME, `make ci` took 1,483 s (25 minutes) beside a
-whole sign-off run, 709 s of it in the sign-off command's checks.
+whole sign-off run, 709 s of it in the sign-off command's checks, and on a
+clean clone of the records commit f421e82, alone, 1,287 s (643 s).
