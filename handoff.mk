@@ -143,7 +143,8 @@ endef
 $(HANDOFF_WORK)/$(DESIGN).gds.check: $(HANDOFF)/$(DESIGN).gds flow/handoff_gds.py
 	@mkdir -p $(@D)
 	@test -s $< || { echo "FAIL  $(notdir $<): missing or empty"; exit 1; }
-	@$(PYTHON_EXE) flow/handoff_gds.py $< $(TOP) fakeram_ $(pin_count) $$(awk '/^COMPONENTS/ { print $$2; exit }' $(HANDOFF)/$(DESIGN).def) $@ \
+	@$(PYTHON_EXE) flow/handoff_gds.py $< $(TOP) fakeram_ $(pin_count) $$(awk '/^COMPONENTS/ { print $$2; exit }' $(HANDOFF)/$(DESIGN).def) \
+		"$$(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { print $$3 / units, $$4 / units, $$7 / units, $$8 / units; exit }' $(HANDOFF)/$(DESIGN).def)" $@ \
 		$(STREAM_TECH) $(CELL_GDS)
 
 $(HANDOFF_WORK)/$(DESIGN).odb.check: $(HANDOFF)/$(DESIGN).odb flow/handoff_check.tcl

@@ -82,6 +82,8 @@ switch $view {
             fail_if {![llength $boxes]} "pin $name has no shape"
             foreach box $boxes {
                 set layer [[$box getTechLayer] getName]
+                fail_if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [$master getWidth] || [$box yMax] > [$master getHeight]} \
+                    "pin $name has a shape beyond the macro's size on $layer"
                 if {[$pin getSigType] in {POWER GROUND}} {
                     dict incr supply "$name $layer"
                     continue
@@ -103,10 +105,19 @@ switch $view {
         }
 
         # OBSTRUCTIONS BY LAYER
+        # Every obstruction lies within the macro's size, as its pins do, so that a neighbor
+        # that abuts the block meets none of them.
         set blocked {}
+        set beyond {}
         foreach box [$master getObstructions] {
-            dict set blocked [[$box getTechLayer] getName] 1
+            set layer [[$box getTechLayer] getName]
+            dict set blocked $layer 1
+            set reach [expr {max(-[$box xMin], -[$box yMin], [$box xMax] - [$master getWidth], [$box yMax] - [$master getHeight])}]
+            if {$reach > 0 && (![dict exists $beyond $layer] || $reach > [dict get $beyond $layer])} {
+                dict set beyond $layer $reach
+            }
         }
+        fail_if {[dict size $beyond]} "obstructions beyond the macro's size: [join [lmap {layer reach} $beyond { format "%s by %.0f nm" $layer [expr {1000.0 * $reach / $units}] }] ", "]"
         foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
             fail_if {![dict exists $blocked $layer]} "no obstruction on $layer"
         }

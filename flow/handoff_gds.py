@@ -3,8 +3,8 @@ import sys
 
 import klayout.db as kdb
 
-gds_file, top_name, empty_allowed, pins, instances, out_file, tech_file = sys.argv[1:8]
-cell_files = sys.argv[8:]
+gds_file, top_name, empty_allowed, pins, instances, die, out_file, tech_file = sys.argv[1:9]
+cell_files = sys.argv[9:]
 
 layout = kdb.Layout()
 layout.read(gds_file)
@@ -57,6 +57,22 @@ for index in layout.layer_indexes():
     foreign.append(f"{info.layer}/{info.datatype}")
 if foreign:
     failures.append(f"shapes on layers outside the kit: {', '.join(foreign)}")
+
+# INSIDE THE DIE
+# die is "x0 y0 x1 y1" in um, from the DEF's DIEAREA. A neighbor may abut the block, so no
+# shape of any layer, the cells' own layers included, may reach past the die.
+die_box = kdb.DBox(*(float(value) for value in die.split()))
+outside = []
+for index in layout.layer_indexes():
+    extent = top.dbbox_per_layer(index)
+    if extent.empty() or die_box.contains(extent.p1) and die_box.contains(extent.p2):
+        continue
+    info = layout.get_info(index)
+    reach = max(die_box.left - extent.left, extent.right - die_box.right, die_box.bottom - extent.bottom, extent.top - die_box.top)
+    outside.append((reach, f"{info.layer}/{info.datatype} by {1000 * reach:.0f} nm"))
+if outside:
+    outside.sort(reverse=True)
+    failures.append(f"shapes beyond the die on {len(outside)} layers: {', '.join(text for _, text in outside[:8])}")
 
 box = top.dbbox()
 figures = (f"top {top_name}, {placed} instances, {layout.cells()} cells, {len(labels)} pin labels, "
