@@ -70,7 +70,10 @@ set strips [expr {$width - $row_width}]
 set west_strip [expr {$strips * $west_strip_share / ($west_strip_share + $east_strip_share)}]
 set west_strip [expr {round($west_strip / $macro_x_grid) * $macro_x_grid}]
 set east_strip [expr {$strips - $west_strip}]
-set band [expr {($height - 3 * $memory_height) / 2.0}]
+set inset [expr {$core_inset_rows * $row_height}]
+set core_bottom $inset
+set core_top [expr {$height - $inset}]
+set band [expr {($core_top - $core_bottom - 3 * $memory_height) / 2.0}]
 
 # Each strip must keep rows that are long enough for a tap beside the memories' halo.
 if {$band < $min_band_height || $east_strip < $row_min_width + $memory_halo} {
@@ -86,19 +89,22 @@ puts $channel [format "utilization target             %10.2f" $target_utilizatio
 puts $channel [format "core                           %10.1f um2" [expr {$width * $height}]]
 puts $channel [format "outline at 66%%, measured       %.3f x %.3f um" $measured_width $measured_height]
 puts $channel [format "outline                        %.3f x %.3f um" $width $height]
+puts $channel [format "core, set in %.2f um at N and S %.3f x %.3f um" $inset $width [expr {$core_top - $core_bottom}]]
 puts $channel [format "west strip, east strip         %.2f, %.2f um" $west_strip $east_strip]
 puts $channel [format "band between memory rows       %.2f um" $band]
 close $channel
 
 # OUTLINE
-# The core fills the die, since the memory rows sit flush on its north and south edges.
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
+# The core spans the die's width and is set in by whole rows at north and south, where the
+# memory rows sit flush on its edges.
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $core_bottom $width $core_top" -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # MEMORY PLACEMENT
 # Memory pins are on M4 near the clock end. A memory lands with its pins on the M4 tracks
 # when its lower edge is moved down to the next place that puts them there, which leaves
-# row N less than one track below the north edge.
+# row N less than one track below the core's north edge. Row S moves up instead where moving
+# down would take it out of the core.
 set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
 set clock_pin [lindex [[[$db findMaster $memory_master] findMTerm clk] getMPins] 0]
 set clock_pin_y [expr {([um [[$clock_pin getBBox] yMin]] + [um [[$clock_pin getBBox] yMax]]) / 2.0}]
@@ -109,13 +115,16 @@ proc on_track {y orient} {
     set step [um $step]
     set pin [expr {$orient in {MX R180} ? $::memory_height - $::clock_pin_y : $::clock_pin_y}]
     set steps [expr {floor(($y + $pin - $first) / $step + 1e-6)}]
+    if {$first + $steps * $step - $pin < $::core_bottom - 1e-6} {
+        set steps [expr {$steps + 1}]
+    }
     return [expr {round(($first + $steps * $step - $pin) * 1000) / 1000.0}]
 }
 
 set row_y [dict create \
-    north [expr {$height - $memory_height}] \
-    middle [expr {$memory_height + $band}] \
-    south 0.0]
+    north [expr {$core_top - $memory_height}] \
+    middle [expr {$core_bottom + $memory_height + $band}] \
+    south $core_bottom]
 
 # Lane 0 sessions fill row N and lane 1 sessions row S, by index from west to east. Row M
 # holds one list memory of each lane in every pair, lane 0 on the west.
@@ -151,7 +160,7 @@ if {[dict size $placed] != 24} {
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [dbu $width] || [$box yMax] > [dbu $height]} {
+    if {[$box xMin] < 0 || [$box yMin] < [dbu $core_bottom] || [$box xMax] > [dbu $width] || [$box yMax] > [dbu $core_top]} {
         error "[$inst getName] lies outside the core after placement"
     }
     $inst setPlacementStatus FIRM
@@ -181,10 +190,10 @@ foreach west $memory_boxes {
         set y0 [expr {min([$box yMin], [$partner yMin])}]
         set y1 [expr {max([$box yMax], [$partner yMax])}]
         odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-        if {$y0 > 0} {
+        if {$y0 > [dbu $core_bottom]} {
             [odb::dbBlockage_create $block $x0 [expr {$y0 - [dbu $mouth_depth]}] $x1 $y0] setSoft
         }
-        if {$y1 < [dbu $height]} {
+        if {$y1 < [dbu $core_top]} {
             [odb::dbBlockage_create $block $x0 $y1 $x1 [expr {$y1 + [dbu $mouth_depth]}]] setSoft
         }
     }
@@ -202,8 +211,8 @@ foreach inst [$block getInsts] {
 }
 set south_top [expr {[dict get $row_y south] + $memory_height}]
 set north_bottom [dict get $row_y north]
-create_blockage -region [list $memory_right 0 $width $south_top] -soft
-create_blockage -region [list $memory_right $north_bottom $width $height] -soft
+create_blockage -region [list $memory_right $core_bottom $width $south_top] -soft
+create_blockage -region [list $memory_right $north_bottom $width $core_top] -soft
 
 # Beside row M the strip lies between the two lanes' output windows, and every net of a cell
 # placed there leaves through its short ends. Its density is held down, so that those ends

@@ -45,8 +45,11 @@ foreach inst [$block getInsts] {
         break
     }
 }
-set band [expr {($height - 3 * $memory_height) / 2.0}]
-set band_centres [list [expr {$height - $memory_height - $band / 2}] [expr {$memory_height + $band / 2}]]
+set core [$block getCoreArea]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set band [expr {($core_top - $core_bottom - 3 * $memory_height) / 2.0}]
+set band_centres [list [expr {$core_top - $memory_height - $band / 2}] [expr {$core_bottom + $memory_height + $band / 2}]]
 
 proc lane_span {lanes lane} {
     set slice [expr {$::height / $lanes}]

@@ -7,6 +7,10 @@ set aspect_ratio 1.5
 # Core and die outline, fixed at RTL freeze from the scan-inserted netlist of commit 51e5d5e
 # at 66% utilization. An empty list takes the outline from the netlist.
 set frozen_outline {220.158 330.210}
+# The core is set in from the die by whole rows at north and south, so that the rails, the
+# straps' ends and the first and last rows' cell layers, which reach up to 23 nm past the
+# core's edge, stay inside the die. Rows and tracks keep their pattern from the die's origin.
+set core_inset_rows 1
 set row_height 0.27
 set site_width 0.054
 set channel_width 8.0

@@ -137,7 +137,20 @@ names = ["ahb_htrans[0]"]
 reason = "AHB-Lite NONSEQ and SEQ are taken alike, so only bit 1 of HTRANS is read"
 
 # OUTLINE
-# Fixed at RTL freeze from the scan-inserted netlist at 66% utilization, height 1.5 times the width.
+# The die is fixed at RTL freeze from the scan-inserted netlist at 66% utilization, height 1.5
+# times the width. The core spans its width and is set in by one row (0.27 um) at north and
+# south, so that the rails, the straps' ends and the cells' own layers of the first and last
+# rows stay inside the die.
+[[goal]]
+figure = "die_width_um"
+min = 220.157
+max = 220.159
+
+[[goal]]
+figure = "die_height_um"
+min = 330.209
+max = 330.211
+
 [[goal]]
 figure = "core_width_um"
 min = 220.157
@@ -145,8 +158,8 @@ max = 220.159
 
 [[goal]]
 figure = "core_height_um"
-min = 330.209
-max = 330.211
+min = 329.669
+max = 329.671
 
 # COUNTING BENCH
 # Both lanes count one locator's events past 2^24 through the ports, which takes each run
