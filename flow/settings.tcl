@@ -130,6 +130,15 @@ set memory_hold_margin 10.0
 # routes, in ps, takes the fastest threshold voltage for itself and the tree below it.
 set port_gate_tolerance 10.0
 
+# SCAN FLOP SIZES
+# The scan flops come in by the swap, so synthesis never sizes them. The repairs may size
+# them to SDFHx2 and SDFHx3, whose clock pins load the tree as SDFHx1's do (0.45 against
+# 0.46 fF) and which are one and two sites wider: SDFHx2 drives 1.5 times and SDFHx3 twice
+# what SDFHx1 drives, for less area than SDFHx1 and a repair buffer. SDFHx4 stays out: its
+# clock pin is 0.60 fF and it is six sites wider, and with it free the repairs took 9,041
+# flops to it and the tree's wire grew by 70% (run r12, trial D).
+set dont_use [concat [lsearch -all -inline -not -exact $dont_use SDF*] {SDFL* SDFHx4_*}]
+
 # REPAIR BEHIND THE TREE
 set dont_use_after_tree [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
 set setup_margin 5
