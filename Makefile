@@ -120,7 +120,8 @@ LAYOUT_STAGES := \
 	route_repair:9_3_route_hold_fast.odb:9_4_route_repair.odb:timed \
 	route_clock:9_4_route_repair.odb:9_5_route_clock.odb:timed \
 	eco_slew:9_5_route_clock.odb:9_6_eco_slew.odb:timed \
-	final:9_7_eco_hold.odb:10_final.odb:timed
+	eco_slew_last:9_7_eco_hold.odb:9_8_eco_slew_last.odb:timed \
+	final:9_8_eco_slew_last.odb:10_final.odb:timed
 
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_in = $(word 2,$(subst :, ,$(1)))
@@ -202,7 +203,9 @@ route: $(BUILD)/9_4_route_repair.odb
 # the tree below it, the fastest threshold voltage of its cells. eco_slew takes the data
 # pins over the transition limits at SS, with the case on
 # scan_en lifted: their drivers take stronger cells of their own kind, and a driver at its
-# strongest gets a buffer halfway along its wire.
+# strongest gets a buffer halfway along its wire. eco_slew_last runs the same script once
+# more behind the hold ECO, whose routes at FF can come out over the limits at SS.
+$(SIGNATURES)/eco_slew_last.sig: flow/eco_slew.tcl
 
 # HOLD ECO ON THE ROUTES
 # The repair at SS runs last and cannot see FF, so the FF hold misses that it leaves get

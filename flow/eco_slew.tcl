@@ -30,10 +30,23 @@ foreach net [concat $clock_pin_nets $clock_trunk_nets $clock_leaf_nets] {
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
-set log [open $reports/eco_slew.cells.txt w]
+# Reports are named by the stage: eco_slew, or eco_slew_last behind the hold ECO.
+set report_name [regsub {^[0-9_]+} [file rootname [file tail $::env(EMAP_OUT)]] {}]
+
+# The data limit is lowered to the flag share for the search alone, and each driver is still
+# sized against the full limit times the aim.
+set overlay [open $::env(EMAP_OVERLAY)]
+if {![regexp {set_max_transition -data_path ([\d.]+)} [read $overlay] -> data_limit]} {
+    error "no data transition limit in $::env(EMAP_OVERLAY)"
+}
+close $overlay
+set_max_transition [expr {$data_limit * $eco_slew_flag}] [current_design]
+set_max_transition -data_path [expr {$data_limit * $eco_slew_flag}] [all_clocks]
+
+set log [open $reports/$report_name.cells.txt w]
 set split {}
 for {set round 1} {1} {incr round} {
-    set spef $reports/eco_slew.SS.spef
+    set spef $reports/$report_name.SS.spef
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
@@ -58,7 +71,8 @@ for {set round 1} {1} {incr round} {
             puts $log [format "  clock   %s %.1f ps on %s, left to the tree" $name $slew $key]
             continue
         }
-        set ratio [expr {$slew / ($limit * $eco_slew_aim)}]
+        set full [expr {abs($limit - $data_limit * $eco_slew_flag) < 0.01 ? $data_limit : $limit}]
+        set ratio [expr {$slew / ($full * $eco_slew_aim)}]
         if {![dict exists $nets $key] || $ratio > [dict get $nets $key]} {
             dict set nets $key $ratio
         }
@@ -66,7 +80,7 @@ for {set round 1} {1} {incr round} {
             dict lappend loads $key $name
         }
     }
-    puts $log [format "round %d: %d pins over their transition limits at SS on %d nets" $round $over [dict size $nets]]
+    puts $log [format "round %d: %d pins over their search limits at SS on %d nets" $round $over [dict size $nets]]
     if {!$over || $round > $eco_slew_rounds} break
 
     # STRONGER DRIVERS
@@ -132,16 +146,18 @@ for {set round 1} {1} {incr round} {
     detailed_placement
     check_placement
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_slew.route.drc.rpt -droute_time_limit $route_repair_time_limit \
+    detailed_route -output_drc $reports/$report_name.route.drc.rpt -droute_time_limit $route_repair_time_limit \
         -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer
 }
 close $log
 
-# ROUTED TIMING AT SS, the case on scan_en set again as the mode has it.
+# ROUTED TIMING AT SS, the case on scan_en set again as the mode has it, at the full limits.
 set_case_analysis 0 [get_ports scan_en]
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_slew.SS.electrical.txt
-report_worst_slack -max -digits 1 > $reports/eco_slew.SS.slack.txt
-report_worst_slack -min -digits 1 >> $reports/eco_slew.SS.slack.txt
-report_tns -digits 1 >> $reports/eco_slew.SS.slack.txt
+set_max_transition $data_limit [current_design]
+set_max_transition -data_path $data_limit [all_clocks]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/$report_name.SS.electrical.txt
+report_worst_slack -max -digits 1 > $reports/$report_name.SS.slack.txt
+report_worst_slack -min -digits 1 >> $reports/$report_name.SS.slack.txt
+report_tns -digits 1 >> $reports/$report_name.SS.slack.txt
 
 save_stage

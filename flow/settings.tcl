@@ -163,6 +163,9 @@ set clock_sizing_rounds 3
 # A driver is sized for its worst pin to reach this share of the limit, since a resized
 # cell's neighbours move and its routes change.
 set eco_slew_aim 0.85
+# Pins within this share of the data limit by the flow's extraction are taken too, because
+# sign-off's own extraction reads a little slower: a pin at 80.1 ps there read under 80 here.
+set eco_slew_flag 0.95
 set eco_slew_rounds 4
 set eco_slew_split_cell BUFx8
 
