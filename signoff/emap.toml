@@ -161,6 +161,18 @@ figure = "core_height_um"
 min = 329.669
 max = 329.671
 
+# RECOVERY TARGETS OF RELEASE 1.2
+# The block is used four times on the chip, so its power and area are paid four times.
+# Release 1.1 drew 173.35 mW over 20,240 um2 of cells (run r25), at the same workload
+# activity and memory power.
+[[goal]]
+figure = "power_mw"
+max = 165
+
+[[goal]]
+figure = "cell_area_um2"
+max = 18700
+
 # COUNTING BENCH
 # Both lanes count one locator's events past 2^24 through the ports, which takes each run
 # one to three minutes. The command counts an extra bench for the coverage and mutants checks
