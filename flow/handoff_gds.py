@@ -61,15 +61,16 @@ if foreign:
 # INSIDE THE DIE
 # die is "x0 y0 x1 y1" in um, from the DEF's DIEAREA. A neighbor may abut the block, so no
 # shape of any layer, the cells' own layers included, may reach past the die.
-die_box = kdb.DBox(*(float(value) for value in die.split()))
+# The comparison is in whole database units, so that a shape on the edge counts as inside.
+die_box = kdb.DBox(*(float(value) for value in die.split())).to_itype(layout.dbu)
 outside = []
 for index in layout.layer_indexes():
-    extent = top.dbbox_per_layer(index)
+    extent = top.bbox_per_layer(index)
     if extent.empty() or die_box.contains(extent.p1) and die_box.contains(extent.p2):
         continue
     info = layout.get_info(index)
     reach = max(die_box.left - extent.left, extent.right - die_box.right, die_box.bottom - extent.bottom, extent.top - die_box.top)
-    outside.append((reach, f"{info.layer}/{info.datatype} by {1000 * reach:.0f} nm"))
+    outside.append((reach, f"{info.layer}/{info.datatype} by {1000 * reach * layout.dbu:.0f} nm"))
 if outside:
     outside.sort(reverse=True)
     failures.append(f"shapes beyond the die on {len(outside)} layers: {', '.join(text for _, text in outside[:8])}")
