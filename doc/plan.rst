@@ -253,7 +253,8 @@ We planned about 19,000 synthesized cells a lane and 12,000 shared, so about
 The frozen RTL synthesizes to 73,155 cells with 28,320 flip-flops and clock
 gates, because every scan flop has only an inverted output (one inverter a
 flop, 21,614 in all) and the lookup keeps registers beside each memory.
-Placed and routed it has about 138,600 cells, under the ceiling of 164,000.
+Placed and routed it has 138,635 cells in release 1.1 and 133,238 in
+release 1.2, under the ceiling of 164,000.
 Run r11 counts where the growth comes from on a build of 141,763 cells:
 
 - 2,752 port buffers, 2,575 clock tree cells and 1,433 scan-enable buffers.
@@ -267,9 +268,123 @@ Run r11 counts where the growth comes from on a build of 141,763 cells:
   branches. Stitching the chains by branch took the count to about 8,500
   (run r12).
 
-Letting the repairs size the scan flops and legalizing inside the resize
-step were both tried in run r12 and made the layout worse, so the repair
-buffers stay.
+From release 1.2 the repairs may size the scan flops to SDFHx2 and SDFHx3
+(not SDFHx4, whose clock pin is a third heavier), and the hold repair at FF
+may use the kit's hold buffers. Legalizing inside the resize step, by the
+placer's own spreading, made the layout worse again (run r28). The table
+gives cells, area and power by class for release 1.1 (run r25) and for the
+layout of release 1.2 (run r28, trial F3, the same layout as the release
+run), from ``scripts/class_table.py`` on the sign-off power table, at the
+workload's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.1 cells
+     - 1.1 um2
+     - 1.1 mW
+     - 1.2 cells
+     - 1.2 um2
+     - 1.2 mW
+   * - Memories
+     - 24
+     - 33,708
+     - 94.18
+     - 24
+     - 33,708
+     - 94.19
+   * - Scan flops (SDFH*)
+     - 28,242
+     - 10,297
+     - 34.21
+     - 28,242
+     - 10,503
+     - 36.12
+   * - Clock gates (ICG*)
+     - 78
+     - 55
+     - 0.44
+     - 78
+     - 55
+     - 0.42
+   * - Clock tree buffers
+     - 2,921
+     - 611
+     - 19.59
+     - 2,617
+     - 552
+     - 17.45
+   * - Electrical repair (load_slew*)
+     - 23,839
+     - 2,509
+     - 9.88
+     - 21,563
+     - 2,229
+     - 7.93
+   * - Setup repair (rebuffer*)
+     - 26,495
+     - 1,840
+     - 5.69
+     - 22,482
+     - 1,844
+     - 6.89
+   * - Hold cells (hold*)
+     - 8,543
+     - 685
+     - 2.05
+     - 8,831
+     - 658
+     - 1.72
+   * - Port buffers (input*, output*)
+     - 2,062
+     - 172
+     - 0.96
+     - 2,373
+     - 203
+     - 1.39
+   * - Scan-enable tree
+     - 2,184
+     - 207
+     - 0.00
+     - 2,184
+     - 210
+     - 0.00
+   * - Synthesized inverters
+     - 23,523
+     - 1,189
+     - 4.07
+     - 24,160
+     - 1,256
+     - 4.59
+   * - All other logic
+     - 20,748
+     - 2,674
+     - 2.27
+     - 20,708
+     - 2,670
+     - 2.21
+   * - Standard cells
+     - 138,635
+     - 20,240
+     - 79.17
+     - 133,238
+     - 20,181
+     - 78.73
+   * - All
+     - 138,659
+     - 53,948
+     - 173.35
+     - 133,262
+     - 53,888
+     - 172.91
+
+The scan-enable tree draws nothing at the workload, since scan_en is held.
+The inverters behind the flops stay because the sign-off's equivalence and
+RTL checks compare registers by value from matching start states: a
+register turned to store its complement, as run r28 tried in layout, fails
+them from the first cycle. Release 1.2's targets of 165 mW and 18,700 um2
+are missed, with the causes that r28 gives.
 
 Floorplan
 ---------
@@ -296,12 +411,21 @@ taps and memories over the core area, with the scan-inserted netlist.
    * - Core at 66%
      - 72,698
 
-The core is 220.158 um wide and 330.210 um tall, on whole sites and rows, and
-the die equals the core because the memory rows sit flush on its north and
-south edges. The plan's estimate had been 213 x 320 um.
+The die is 220.158 um wide and 330.210 um tall, on whole sites and rows. The
+plan's estimate had been 213 x 320 um. Up to release 1.1 the core filled the
+die. From release 1.2 the core is set in from the die by one row, 0.27 um, at
+north and south, and is 220.158 x 329.670 um (72,580 um2), so the starting
+utilization is 47,973 / 72,580 = 66.1%. With the core on the die's edges, the
+rails, the M5 straps' ends, M3, M9 and the cells' own layers of the first and
+last rows reached up to 23 nm past the north and south edges, and the LEF's
+obstructions with them, so a neighbor that abutted there would have met
+spacing faults. Rows and tracks keep their pattern from the die's origin, so
+every row lies on the same M2 track pattern as before, and the straps end at
+the core's edge. The hand-off read-back fails on any shape of the GDS or the
+LEF beyond the die.
 
-- Three rows of eight memories, each 84 um tall. Row N on the north edge
-  holds lane 0's session memories, row S on the south edge lane 1's, and
+- Three rows of eight memories, each 84 um tall. Row N on the core's north
+  edge holds lane 0's session memories, row S on its south edge lane 1's, and
   row M in the middle the list memories, one of each lane in every pair.
 - Each row is four face-to-face pairs, so the two memories of a pair put
   their pins into one 8 um channel. A row is 4 x (2 x 16.72 + 8) = 166 um
@@ -312,8 +436,8 @@ south edges. The plan's estimate had been 213 x 320 um.
 - The channels carry a hard placement blockage, because rows that short beside
   macros get no taps, and a soft blockage at their mouths.
 - Lane 0 runs west to east in the band between rows N and M, and lane 1 in
-  the band between M and S. With 330.2 um of height each band is
-  (330.2 - 3 x 84) / 2 = 39.1 um.
+  the band between M and S. With 329.67 um of core height each band is
+  (329.67 - 3 x 84) / 2 = 38.8 um (39.1 um up to release 1.1).
 - A west strip of 34.6 um holds the input registers, stages 2 to 5 of
   both lanes, the locator table and the AHB side. An east strip of 19.8 um
   holds the rewrite and the output registers.
