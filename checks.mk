@@ -41,7 +41,7 @@ early: placed_report
 EQUIV_INPUT ?=
 EQUIV_WORK ?= build/equiv/$(DESIGN)
 EQUIV_HINTS ?= $(BUILD)/synth_stages
-EQUIV_DATABASES := $(foreach stage,$(filter-out final:%,$(LAYOUT_STAGES)),$(call stage_name,$(stage)):$(call stage_out,$(stage)))
+EQUIV_DATABASES := $(foreach stage,$(filter-out final:% eco_slew_last:%,$(LAYOUT_STAGES)),$(call stage_name,$(stage)):$(call stage_out,$(stage)))
 EQUIV_DATABASES += eco_hold:9_7_eco_hold.odb
 EQUIV_DATABASES += eco_slew_last:9_8_eco_slew_last.odb
 
