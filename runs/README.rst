@@ -293,6 +293,46 @@ check's time or verdict. The logs of r17, r18 and r21 show version 1.6d.
      -
      -
      -
+   * - `r28 <r28_power_area_trials.rst>`_
+     - 9dd068b and trial branches
+     - Power and area trials, to the final database where closed
+     - +22.8 (F3, flow)
+     - 0
+     - +2.7 (F3, sign-off)
+     - Router checker clean (F3)
+     - 0
+     - 133,238 (F3)
+     - 74.5%
+   * - `r29 <r29_release_1_2_signoff.rst>`_
+     - 9dd068b
+     - Whole sign-off of release 1.2, SIGNOFF OPEN (goals)
+     - +38.8 (sign-off), +22.8 (flow)
+     - 0
+     - +2.7 (sign-off)
+     - Router checker clean
+     - 0
+     - 133,238
+     - 74.5%
+   * - `r31 <r31_release_1_2_deck_second_draw.rst>`_
+     - 9dd068b
+     - Deck, second draw of windows, on r29's build
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r32 <r32_release_1_2_handoff.rst>`_
+     - 9dd068b, read back by 0fa9df0
+     - Hand-off views of r29's build, each read back
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Layout picture
 --------------
@@ -300,5 +340,4 @@ Layout picture
 The README's picture, ``layout.png``, is a copy of
 ``build/emap/final/emap.png`` that ``make picture`` scales down after
 ``make final``. The drawing is made by ``flow/picture.tcl``. The current copy
-comes from the final database of run r17, which r21 and r25 repeated byte
-for byte.
+comes from the final database of run r29, release 1.2.
