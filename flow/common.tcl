@@ -56,6 +56,77 @@ proc save_stage {} {
     write_db $::env(EMAP_OUT)
 }
 
+# ROUTED STAGES
+# A stage on the routes times the built tree with propagated clocks, keeps the clock nets on
+# their layers, and past the tree may use SLVT cells.
+proc load_routed_stage {{after_tree_cells 0}} {
+    load_stage
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_routing
+    if {$after_tree_cells} {
+        unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+        set_dont_use $::dont_use_after_tree
+    }
+    lassign [clock_nets] ::clock_pin_nets ::clock_trunk_nets ::clock_leaf_nets
+    hook clock_layers
+}
+
+# Timing sees the extracted wires only once the SPEF is read back.
+proc extract_routes {spef} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# A transition limit of the overlay, by its kind: data_path or clock_path.
+proc overlay_limit {kind} {
+    set channel [open $::env(EMAP_OVERLAY)]
+    set text [read $channel]
+    close $channel
+    if {![regexp [format {set_max_transition -%s ([\d.]+)} $kind] $text -> limit]} {
+        error "no $kind transition limit in $::env(EMAP_OVERLAY)"
+    }
+    return $limit
+}
+
+# Pins over their transition limits, each as its name, limit, slew and database pin. The pin
+# is NULL for a port, or for a name that matches no single pin.
+proc slew_violators {} {
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 4}
+    set found {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
+        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set pin [expr {[llength $pins] == 1 ? [sta::sta_to_db_pin $pins] : "NULL"}]
+        lappend found [list $name $limit $slew $pin]
+    }
+    return $found
+}
+
+# A new master for a routed cell. Every wire on its pins is dropped, because the router must
+# join the cell's new pins.
+proc resize_routed {inst master} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Legalizes the changed cells and routes their nets again, within the repair time limit. The
+# router's markers go to the report named.
+proc route_changes {name} {
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::reports/$name.route.drc.rpt -droute_time_limit $::route_repair_time_limit \
+        -bottom_routing_layer $::route_min_layer -top_routing_layer $::route_max_layer
+}
+
 proc um {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -1,13 +1,5 @@
 source flow/common.tcl
-load_stage
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_routing
-
-# CLOCK ROUTING LAYERS
-lassign [clock_nets] clock_pin_nets clock_trunk_nets clock_leaf_nets
-hook clock_layers
+load_routed_stage
 
 # DETAILED ROUTE
 # A route that has not closed within the time limit stops with its markers left, and the

@@ -1,9 +1,5 @@
 source flow/common.tcl
-load_stage
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_routing
+load_routed_stage
 
 # SETUP ROOM AT SS
 # An endpoint takes another hold cell only while its SS setup slack covers the margin and
@@ -16,19 +12,12 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# CLOCK ROUTING LAYERS
-lassign [clock_nets] clock_pin_nets clock_trunk_nets clock_leaf_nets
-hook clock_layers
-
 set log [open $reports/eco_hold.cells.txt w]
 set added {}
 for {set round 1} {1} {incr round} {
 
     # FF HOLD ON THE ROUTED WIRES
-    set spef $reports/eco_hold.FF.spef
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    extract_routes $reports/eco_hold.FF.spef
 
     set pins {}
     set left {}
@@ -66,12 +55,7 @@ for {set round 1} {1} {incr round} {
         dict incr added $name
         puts $log [format "  %-10s %-70s %6.1f ps" [$cell getName] $name $slack]
     }
-    detailed_placement
-    check_placement
-    global_route -end_incremental
-
-    detailed_route -output_drc $reports/eco_hold.route.drc.rpt -droute_time_limit $route_repair_time_limit \
-        -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer
+    route_changes eco_hold
 }
 close $log
 

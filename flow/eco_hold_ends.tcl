@@ -5,10 +5,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # FF HOLD ON THE ROUTED WIRES
-set spef $reports/eco_hold.ends.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+extract_routes $reports/eco_hold.ends.spef
 
 # ENDPOINTS UNDER THE HOLD MARGIN
 set out [open $::env(EMAP_OUT) w]

@@ -5,10 +5,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # SS SETUP ON THE ROUTED WIRES
-set spef $reports/eco_hold.room.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+extract_routes $reports/eco_hold.room.spef
 
 # SETUP SLACK AT EACH FF HOLD ENDPOINT
 # Output ports are left out, because a hold cell goes before a cell pin.

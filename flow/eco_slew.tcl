@@ -1,15 +1,5 @@
 source flow/common.tcl
-load_stage
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_routing
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $dont_use_after_tree
-
-# CLOCK ROUTING LAYERS
-lassign [clock_nets] clock_pin_nets clock_trunk_nets clock_leaf_nets
-hook clock_layers
+load_routed_stage 1
 
 # Clock nets stay with the tree, whose own transition aim leaves room for extraction: a
 # buffer or a larger cell on one would move its branch's arrival and the hold that it sets.
@@ -35,32 +25,22 @@ set report_name [regsub {^[0-9_]+} [file rootname [file tail $::env(EMAP_OUT)]] 
 
 # The data limit is lowered to the flag share for the search alone, and each driver is still
 # sized against the full limit times the aim.
-set overlay [open $::env(EMAP_OVERLAY)]
-if {![regexp {set_max_transition -data_path ([\d.]+)} [read $overlay] -> data_limit]} {
-    error "no data transition limit in $::env(EMAP_OVERLAY)"
-}
-close $overlay
+set data_limit [overlay_limit data_path]
 set_max_transition [expr {$data_limit * $eco_slew_flag}] [current_design]
 set_max_transition -data_path [expr {$data_limit * $eco_slew_flag}] [all_clocks]
 
 set log [open $reports/$report_name.cells.txt w]
 set split {}
 for {set round 1} {1} {incr round} {
-    set spef $reports/$report_name.SS.spef
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    extract_routes $reports/$report_name.SS.spef
 
     # The pins over their limits, by the net that drives them.
-    with_output_to_variable text {report_check_types -max_slew -violators -digits 4}
     set over 0
     set nets {}
     set loads {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
+    foreach violator [slew_violators] {
+        lassign $violator name limit slew pin
         incr over
-        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        set pin [expr {[llength $pins] == 1 ? [sta::sta_to_db_pin $pins] : "NULL"}]
         if {$pin eq "NULL"} {
             puts $log "  port    $name [format %.1f $slew] ps, left"
             continue
@@ -84,8 +64,6 @@ for {set round 1} {1} {incr round} {
     if {!$over || $round > $eco_slew_rounds} break
 
     # STRONGER DRIVERS
-    # Every wire on the resized cell's pins is dropped, because the router must join the
-    # cell's new pins.
     set changed 0
     global_route -start_incremental
     dict for {key ratio} $nets {
@@ -132,22 +110,12 @@ for {set round 1} {1} {incr round} {
                 [$cell getName] [[$cell getMaster] getName] $key $x $y [llength $far] $ratio]
             continue
         }
-        foreach pin [$inst getITerms] {
-            set pin_net [$pin getNet]
-            if {$pin_net ne "NULL" && ![$pin_net isSpecial] && [$pin_net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$pin_net getWire]
-            }
-        }
-        $inst swapMaster [[ord::get_db] findMaster $choice]
+        resize_routed $inst $choice
         incr changed
         puts $log [format "  %-40s %-26s to %-26s for %.2f times its drive on %s" [$inst getName] $master $choice $ratio $key]
     }
     if {!$changed} break
-    detailed_placement
-    check_placement
-    global_route -end_incremental
-    detailed_route -output_drc $reports/$report_name.route.drc.rpt -droute_time_limit $route_repair_time_limit \
-        -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer
+    route_changes $report_name
 }
 close $log
 

@@ -1,15 +1,6 @@
 source flow/common.tcl
-load_stage
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_routing
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $dont_use_after_tree
+load_routed_stage 1
 
-# CLOCK ROUTING LAYERS
-lassign [clock_nets] clock_pin_nets clock_trunk_nets clock_leaf_nets
-hook clock_layers
 set clock_net_names {}
 foreach net [concat $clock_trunk_nets $clock_leaf_nets] {
     dict set clock_net_names [$net getName] 1
@@ -22,28 +13,16 @@ foreach net [concat $clock_trunk_nets $clock_leaf_nets] {
 # after it. Here the driver of each clock net over clock_slew_aim of the limit takes a
 # stronger cell of its own kind and Vt on the routed design, and no cell is added to a clock
 # net. A larger driver loads the net before it, so each round extracts again.
-set overlay [open $::env(EMAP_OVERLAY) r]
-if {![regexp {set_max_transition -clock_path ([\d.]+)} [read $overlay] -> clock_limit]} {
-    error "no clock transition limit in the overlay"
-}
-close $overlay
+set clock_limit [overlay_limit clock_path]
 set aim [expr {$clock_limit * $clock_slew_aim}]
-set block [ord::get_db_block]
 set log [open $reports/route_clock.cells.txt w]
 for {set round 1} {1} {incr round} {
-    set spef $reports/route_clock.SS.spef
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    extract_routes $reports/route_clock.SS.spef
 
     set_max_transition -clock_path $aim [all_clocks]
-    with_output_to_variable text {report_check_types -max_slew -violators -digits 4}
     set drivers {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} continue
-        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pins] != 1} continue
-        set pin [sta::sta_to_db_pin $pins]
+    foreach violator [slew_violators] {
+        lassign $violator name limit slew pin
         if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![dict exists $clock_net_names [[$pin getNet] getName]]} continue
         set from [driver [$pin getNet]]
         if {$from eq "NULL"} continue
@@ -67,22 +46,12 @@ for {set round 1} {1} {incr round} {
             puts $log [format "  %-40s %-26s %.1f ps on %s, no stronger cell" [$inst getName] $master $slew $net_name]
             continue
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        $inst swapMaster [[ord::get_db] findMaster $choice]
+        resize_routed $inst $choice
         incr changed
         puts $log [format "  %-40s %-26s to %-26s %.1f ps on %s" [$inst getName] $master $choice $slew $net_name]
     }
     if {!$changed} break
-    detailed_placement
-    check_placement
-    global_route -end_incremental
-    detailed_route -output_drc $reports/route_clock.route.drc.rpt -droute_time_limit $route_repair_time_limit \
-        -bottom_routing_layer $route_min_layer -top_routing_layer $route_max_layer
+    route_changes route_clock
 }
 close $log
 
