@@ -313,6 +313,16 @@ check's time or verdict. The logs of r17, r18 and r21 show version 1.6d.
      - 0
      - 133,238
      - 74.5%
+   * - r30
+     - 9dd068b
+     - Release run (``--release``) on r29's build, cut off by the end of its session with no verdict; no record
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `r31 <r31_release_1_2_deck_second_draw.rst>`_
      - 9dd068b
      - Deck, second draw of windows, on r29's build
@@ -333,6 +343,46 @@ check's time or verdict. The logs of r17, r18 and r21 show version 1.6d.
      -
      -
      -
+   * - `r33 <r33_release_1_2_signoff.rst>`_
+     - 0fb7ac3
+     - Whole sign-off of release 1.2, SIGNOFF OPEN (goals); every figure as r29
+     - +38.8 (sign-off), +22.8 (flow)
+     - 0
+     - +2.7 (sign-off)
+     - Router checker clean
+     - 0
+     - 133,238
+     - 74.5%
+   * - `r34 <r34_release_1_2_release_run.rst>`_
+     - 0fb7ac3
+     - Release run (``--release``) on r33's build, SIGNOFF FAIL (goals, mutants by the main bench alone)
+     - As r33
+     - As r33
+     - As r33
+     - As r33
+     - As r33
+     - As r33
+     - As r33
+   * - `r35 <r35_release_1_2_handoff.rst>`_
+     - 0fb7ac3
+     - Hand-off views of r33's build, each read back
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r36 <r36_release_1_2_deck_second_draw.rst>`_
+     - 0fb7ac3
+     - Deck, second draw of windows, on r33's build
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Layout picture
 --------------
@@ -340,4 +390,5 @@ Layout picture
 The README's picture, ``layout.png``, is a copy of
 ``build/emap/final/emap.png`` that ``make picture`` scales down after
 ``make final``. The drawing is made by ``flow/picture.tcl``. The current copy
-comes from the final database of run r29, release 1.2.
+comes from the final database of run r29, release 1.2; the same drawing
+made from r33's final database is the same file.

@@ -20,42 +20,44 @@ The design is **signed off** at commit 5f773f0, release 1.1, by run r25:
 `make signoff` on a clean clone gives SIGNOFF PASS, with all 27 checks
 passing, and the project's own checks pass.
 
-Release 1.2, commit 9dd068b, is **not signed off**, and its release run is
-still to be recorded. `make signoff`
-on a clean clone of it (run r29) gives SIGNOFF OPEN: 26 checks pass, and the
+Release 1.2, commit 0fb7ac3, is **not signed off**. `make signoff` on a
+clean clone of it (run r33) gives SIGNOFF OPEN: 26 checks pass, and the
 goals check is open on the release's two recovery targets alone, power at
 most 165 mW (172.91 mW) and cell area at most 18,700 um2 (20,181 um2), both
 listed in [signoff/pending](signoff/pending). Every target of the
 specification is met, the project's own checks pass, and every shape of the
-GDS and the LEF lies inside the die. The table gives where each target
-stands in 1.2, and the release sections below what each run judged.
+GDS and the LEF lies inside the die. The release run on the same build (run
+r34) gives SIGNOFF FAIL on the two goals, which a release does not hold
+open, and on the mutants, whose bar counts the main bench alone. The table
+gives where each target stands in 1.2, and the release sections below what
+each run judged.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup, every mode, with aging | met | +38.8 ps (sign-off slack, 36 of 36 items); +22.8 ps at SS in the flow's own report | r29 |
-| Hold, every mode, with aging | met | +2.7 ps at FF, +13.4 ps at SS (sign-off slack) | r29 |
-| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs and in both modes' port tables, met within the setup figure | r29 |
-| Port registers against the register mean | within 5% of the period (35.7 ps) | 15.8 ps at SS, 11.0 ps at FF, 0 of 2,629 over | r29 |
-| Latency | at most 13 cycles | 12 | bench `workload`, r29 |
-| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r29 |
-| SLVT share | at most 25% of cells | 14.5% | r29, own check |
-| Hold buffers | under 7% of cell area | 3.26% (8,831 cells) | r29, own check |
-| Static IR drop | 2.5% per rail | 0.64% VDD, 0.62% VSS | r29 |
-| Memory power against the IR figure | 2.5 mW a memory | at least 3.91 mW, so the IR run is not optimistic | r29, own check |
-| Maximum transition | 80 ps data, 60 ps clock | met in both modes at SS, TT and FF | r29 |
-| Memory clock lead at FF | each memory input keeps 10 ps of hold slack (plan) | least 44.7 ps of slack; leads 51.4 to 84.6 ps | r29, own check |
-| Clock trunk and leaf layers | trunk on M6 and M7, leaves on M2 to M5, beyond pin access | 0 of 762 trunk nets and 0 of 1,935 leaf nets off their layers | r29, own check |
-| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck clean on 157 windows; LVS pass | r29 |
-| Equivalence, routed netlist to RTL | proved | proved | r29 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 (25 by the main bench alone), 17 of 20 | r29 |
-| Coverage | 90% lines and branches | 100%, 100% | r29 |
-| Power (release 1.2 target) | at most 165 mW | 172.91 mW (1.1: 173.35), open | r29 |
-| Cell area (release 1.2 target) | at most 18,700 um2 | 20,181 um2 (1.1: 20,240), open | r29 |
-| Synthesized cells | | 73,155 | r29 |
+| Setup, every mode, with aging | met | +38.8 ps (sign-off slack, 36 of 36 items); +22.8 ps at SS in the flow's own report | r33 |
+| Hold, every mode, with aging | met | +2.7 ps at FF, +13.4 ps at SS (sign-off slack) | r33 |
+| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs and in both modes' port tables, met within the setup figure | r33 |
+| Port registers against the register mean | within 5% of the period (35.7 ps) | 15.8 ps at SS, 11.0 ps at FF, 0 of 2,629 over | r33 |
+| Latency | at most 13 cycles | 12 | bench `workload`, r33 |
+| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r33 |
+| SLVT share | at most 25% of cells | 14.5% | r33, own check |
+| Hold buffers | under 7% of cell area | 3.26% (8,831 cells) | r33, own check |
+| Static IR drop | 2.5% per rail | 0.64% VDD, 0.62% VSS | r33 |
+| Memory power against the IR figure | 2.5 mW a memory | at least 3.91 mW, so the IR run is not optimistic | r33, own check |
+| Maximum transition | 80 ps data, 60 ps clock | met in both modes at SS, TT and FF | r33 |
+| Memory clock lead at FF | each memory input keeps 10 ps of hold slack (plan) | least 44.7 ps of slack; leads 51.4 to 84.6 ps | r33, own check |
+| Clock trunk and leaf layers | trunk on M6 and M7, leaves on M2 to M5, beyond pin access | 0 of 762 trunk nets and 0 of 1,935 leaf nets off their layers | r33, own check |
+| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck clean on 157 windows; LVS pass | r33 |
+| Equivalence, routed netlist to RTL | proved | proved | r33 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 (25 by the main bench alone), 17 of 20 | r33 |
+| Coverage | 90% lines and branches | 100%, 100% | r33 |
+| Power (release 1.2 target) | at most 165 mW | 172.91 mW (1.1: 173.35), open | r33 |
+| Cell area (release 1.2 target) | at most 18,700 um2 | 20,181 um2 (1.1: 20,240), open | r33 |
+| Synthesized cells | | 73,155 | r33 |
 | Outline | height 1.5 x width, 66% start | die 220.158 x 330.210 um; core 220.158 x 329.670 um, set in 0.27 um at north and south; 66.0% start | frozen at 51e5d5e, core from 1.2 |
 
-Figures come from run r29, the whole sign-off (`make signoff`) on a clean
-clone of commit 9dd068b. Open items stand in
+Figures come from run r33, the whole sign-off (`make signoff`) on a clean
+clone of commit 0fb7ac3. Open items stand in
 [signoff/pending](signoff/pending), and [runs/](runs/) holds each run's
 record. Each release is named here by its commit, because a clone carries
 no tags.
@@ -63,9 +65,11 @@ no tags.
 Release 1.2
 -----------
 
-Commit 9dd068b (tag `v1.2` where tags are kept), not signed off: the goals
-check is open on the two recovery targets. It recovers little power
-and area, sets the core inside the die, and changes no RTL or constraint.
+Commit 0fb7ac3 (tag `v1.2` where tags are kept), not signed off: the goals
+check is open on the two recovery targets. Its layout is that of the first
+candidate, 9dd068b (run r29), database for database. It recovers little
+power and area, sets the core inside the die, and changes no RTL or
+constraint.
 
 - Power and area (run r28). Trials of each class's cause, judged at
   placement and global route: the scan flops sized by the repairs in place
@@ -87,18 +91,24 @@ and area, sets the core inside the die, and changes no RTL or constraint.
 - The transition ECO takes pins within 5% of the data limit, since sign-off's
   extraction reads a little slower than the flow's, and runs once more
   behind the hold ECO, whose routes at FF can come out over the limit at SS.
-- `make signoff` (run r29): SIGNOFF OPEN, 26 passed, open: goals (the two
-  recovery targets alone). The project's own checks and the equivalence
-  proof pass.
-- `signoff run signoff/emap.toml --release` on r29's build was started and
-  had passed every check that it had finished (slack, electrical, power,
-  routing, rtl, IR and others) when this commit landed; it did not finish,
-  so the release run of 1.2 is still to be run and recorded.
-- The deck's second draw of windows (`--only drc --seed 2`, run r31) passes,
-  as the first did in r29.
-- `make handoff` (run r32) built every view of r29's build and read each
-  back, with the GDS read-back of 0fa9df0, which compares in whole database
-  units; 9dd068b's read-back had taken shapes on the die's edge as beyond it.
+- The routed stages' repeated steps (set-up, extraction read back, the
+  overlay's limits, the parse of pins over their limits, a routed cell's
+  resize and the incremental route) are procedures of `flow/common.tcl`.
+  The flow with them and the flow before them, run side by side from empty
+  build folders, gave the same databases and reports byte for byte.
+- `make signoff` (run r33, on a clean clone of 0fb7ac3): SIGNOFF OPEN, 26
+  passed, open: goals (the two recovery targets alone). Every figure equals
+  r29's, on 9dd068b. The project's own checks and the equivalence proof
+  pass.
+- `signoff run signoff/emap.toml --release` on r33's build (run r34):
+  **SIGNOFF FAIL**. Goals fails on the two recovery targets, and mutants at
+  25 of 30 by the main bench alone, as in r26; the other 26 checks pass,
+  record included. An earlier release run, on r29's build (r30), was cut
+  off by the end of its session.
+- The deck's second draw of windows (`--only drc --seed 2`) passes on r29's
+  GDS (run r31) and on r33's (run r36), as the first did in r29 and r33.
+- `make handoff` (run r35) built every view of r33's build and read each
+  back; the integration notes take their tables from it.
 
 Release 1.1
 -----------
@@ -200,7 +210,7 @@ ImageMagick (for the README's picture) and the ASAP7 platform of
 OpenROAD-flow-scripts. `build/` may be a link to a folder elsewhere. The
 build takes about 5 GB for CI and 11 GB for `make signoff` and `make handoff`;
 `make ci` stops at once with under 8 GB free on its disk. On a clean clone
-of 09593c3 (release 1.2's flow) with an empty HOME, `make ci` took 2,475 s
-(41 minutes) beside the whole sign-off run r29, 943 s of it in the sign-off
+of 0fb7ac3 (release 1.2) with an empty HOME, `make ci` took 2,143 s
+(36 minutes) beside the whole sign-off run r33, 829 s of it in the sign-off
 command's checks, against its limit of 180 minutes; for release 1.1 it took
 1,483 s beside r25 and 1,287 s alone.
