@@ -212,5 +212,6 @@ build takes about 5 GB for CI and 11 GB for `make signoff` and `make handoff`;
 `make ci` stops at once with under 8 GB free on its disk. On a clean clone
 of 0fb7ac3 (release 1.2) with an empty HOME, `make ci` took 2,143 s
 (36 minutes) beside the whole sign-off run r33, 829 s of it in the sign-off
-command's checks, against its limit of 180 minutes; for release 1.1 it took
+command's checks, and 1,958 s alone on 3378ed5, which adds only records,
+against its limit of 180 minutes; for release 1.1 it took
 1,483 s beside r25 and 1,287 s alone.
