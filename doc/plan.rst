@@ -86,6 +86,16 @@ rest, so every header still sees one whole entry.
 The vector rides along in ``emap_delay``, one bank a stage, each bank behind
 its own clock gate that the previous stage's valid bit enables. Data flops
 carry no reset. Valid bits and control registers take the synchronous reset.
+
+The kit's flops have an inverted output alone, so a bank that stores what the
+bank before it stores needs an inverter on every bit of the hop, about 12,000
+in both lanes. From release 1.3 the banks of even stages (2, 4, 6, 8 and 10)
+store the complement of the value that they carry, the vector and the side
+data alike: each bank's D pin takes the inverted output of the bank before it,
+and every bank and tap still reads the true value, so the ports behave as
+before. A bank's output then drives the whole hop to the next bank without a
+repeater, and with no cell on the hop the skew between two banks' gated
+branches is all that hold has there (run r37).
 The reserve thirteenth cycle stays unused, for placed timing to claim where
 it needs it (stage 4, stage 11 or address distribution to far memories).
 

@@ -1,4 +1,10 @@
 // Pipeline banks that carry the header vector and its side data to the rewrite.
+//
+// The kit's flops have an inverted output alone, so a bank that stores the value of the bank
+// before it needs an inverter on every bit between them. Banks of an even stage therefore
+// store the complement of what they carry: each bank's D then takes the inverted output of
+// the bank before it, and every tap and every bank still reads the true value. The ports
+// behave as if every bank stored the true value.
 module emap_delay #(
   parameter int HEADER_WIDTH  = 17,
   parameter int OUTCOME_WIDTH = 13,
@@ -31,6 +37,9 @@ module emap_delay #(
 
   // BANKS
   for (genvar stage = 1; stage <= 10; stage++) begin : g_bank
+    // Even stages store the complement; the true value is read back below.
+    localparam bit COMPLEMENT = (stage % 2) == 0;
+
     logic         bank_clk;
     logic [639:0] vector_q;
 
@@ -42,39 +51,39 @@ module emap_delay #(
     );
 
     always_ff @(posedge bank_clk) begin
-      vector_q <= vector[stage-1];
+      vector_q <= COMPLEMENT ? ~vector[stage-1] : vector[stage-1];
     end
 
-    assign vector[stage] = vector_q;
+    assign vector[stage] = COMPLEMENT ? ~vector_q : vector_q;
 
     if (stage >= 3) begin : g_header
       logic [HEADER_WIDTH-1:0] header_q;
 
       always_ff @(posedge bank_clk) begin
-        header_q <= header[stage-1];
+        header_q <= COMPLEMENT ? ~header[stage-1] : header[stage-1];
       end
 
-      assign header[stage] = header_q;
+      assign header[stage] = COMPLEMENT ? ~header_q : header_q;
     end
 
     if (stage >= 6) begin : g_outcome
       logic [OUTCOME_WIDTH-1:0] outcome_q;
 
       always_ff @(posedge bank_clk) begin
-        outcome_q <= outcome[stage-1];
+        outcome_q <= COMPLEMENT ? ~outcome[stage-1] : outcome[stage-1];
       end
 
-      assign outcome[stage] = outcome_q;
+      assign outcome[stage] = COMPLEMENT ? ~outcome_q : outcome_q;
     end
 
     if (stage >= 9) begin : g_session
       logic [SESSION_WIDTH-1:0] session_q;
 
       always_ff @(posedge bank_clk) begin
-        session_q <= session[stage-1];
+        session_q <= COMPLEMENT ? ~session[stage-1] : session[stage-1];
       end
 
-      assign session[stage] = session_q;
+      assign session[stage] = COMPLEMENT ? ~session_q : session_q;
     end
   end
 
