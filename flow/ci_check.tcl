@@ -117,11 +117,8 @@ if {$markers < 0} {
 }
 
 # SLACK
-# The routed wires are extracted. Timing sees them only once the SPEF is read back.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $reports/ci_check.$::env(SIGNOFF_CORNER).spef
-write_spef $spef
-read_spef $spef
+extract_routes $spef
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set corner $::env(SIGNOFF_CORNER)

@@ -19,10 +19,7 @@ write_verilog $final/emap.v
 write_verilog -include_pwr_gnd $final/emap_power.v
 
 # PARASITICS AND TIMING AT THIS CORNER
-# Timing sees the extracted wires only once the SPEF is read back.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final/emap.spef
-read_spef $final/emap.spef
+extract_routes $final/emap.spef
 report_worst_slack -max -digits 1 > $reports/final.slack.txt
 report_worst_slack -min -digits 1 >> $reports/final.slack.txt
 report_tns -digits 1 >> $reports/final.slack.txt

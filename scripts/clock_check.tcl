@@ -18,11 +18,8 @@ foreach net [$block getNets] {
     }
 }
 if {$wired} {
-    # Timing sees the extracted wires only once the SPEF is read back.
     set spef $reports/clock_check.$corner.spef
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    extract_routes $spef
     set parasitics "extracted from $wired routed nets"
 } elseif {$guided} {
     estimate_parasitics -global_routing
