@@ -44,4 +44,29 @@ if {$left > 0} {
 }
 puts "scan swap: $swapped flops"
 
+# CLOCK GATES OF SYNTHESIS
+# Synthesis ties the test enable of each clock gate that it infers to a tie cell. Those
+# gates take scan_en, as the gates of the source do, so that shift clocks every register.
+set enable [[$block findBTerm scan_en] getNet]
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    set source [source_of $test]
+    if {$source eq {port scan_en}} continue
+    lassign $source kind tie
+    if {$kind ne "logic" || ![string match TIELO* [[$tie getMaster] getName]]} {
+        error "clock gate [$inst getName] has its test enable on neither scan_en nor a tie low"
+    }
+    set net [$test getNet]
+    $test disconnect
+    $test connect $enable
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    incr joined
+}
+puts "scan swap: $joined clock gates of synthesis take scan_en"
+
 save_stage
