@@ -5,10 +5,14 @@ load_routed_stage
 # An endpoint takes another hold cell only while its SS setup slack covers the margin and
 # eco_hold_setup_cost for every cell that it has, counting the new one.
 set room {}
+set slow {}
 set channel [open $::env(EMAP_ROOM) r]
 while {[gets $channel line] >= 0} {
-    lassign $line name hold setup
+    lassign $line name hold setup corner
     dict set room $name [expr {int(($setup - $setup_margin) / $eco_hold_setup_cost)}]
+    if {$corner eq "SS"} {
+        dict set slow $name $hold
+    }
 }
 close $channel
 
@@ -33,6 +37,16 @@ for {set round 1} {1} {incr round} {
     }
     puts $log [format "round %d: %d endpoints under %.1f ps, %d without known setup room at SS" \
         $round [expr {[llength $pins] + [llength $left]}] $hold_margin [llength $left]]
+
+    # The endpoints under the margin at SS take their one cell in the first round.
+    if {$round == 1} {
+        dict for {name slack} $slow {
+            if {[dict get $room $name] > 0 && [lsearch -exact -index 0 $pins $name] < 0} {
+                lappend pins [list $name $slack]
+                puts $log [format "  at SS   %-70s %6.1f ps" $name $slack]
+            }
+        }
+    }
     foreach end $left {
         puts $log [format "  left    %-70s %6.1f ps" {*}$end]
     }

@@ -51,12 +51,12 @@ set core_top [um [$core yMax]]
 set band [expr {($core_top - $core_bottom - 3 * $memory_height) / 2.0}]
 set band_centres [list [expr {$core_top - $memory_height - $band / 2}] [expr {$core_bottom + $memory_height + $band / 2}]]
 
-proc lane_span {lanes lane} {
+proc lane_span {lanes lane span} {
     set slice [expr {$::height / $lanes}]
     set top [expr {$::height - $lane * $slice}]
     set centre [expr {$lanes == 2 ? [lindex $::band_centres $lane] : $::height / 2}]
-    set low [expr {max($top - $slice, $centre - $::header_pin_span / 2)}]
-    set high [expr {min($top, $centre + $::header_pin_span / 2)}]
+    set low [expr {max($top - $slice, $centre - $span / 2)}]
+    set high [expr {min($top, $centre + $span / 2)}]
     return [format "%.3f-%.3f" $low $high]
 }
 
@@ -65,14 +65,14 @@ set lanes [llength [bits hin_valid]]
 # HEADER IN AND READY, WEST
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set names [concat [lane_bits hin_valid $lanes $lane] [lane_bits hin_data $lanes $lane]]
-    set_io_pin_constraint -pin_names $names -region left:[lane_span $lanes $lane]
+    set_io_pin_constraint -pin_names $names -region left:[lane_span $lanes $lane $header_pin_span]
 }
 set_io_pin_constraint -pin_names [bits core_ready] -region left:*
 
 # HEADER OUT, EAST
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set names [concat [lane_bits hout_valid $lanes $lane] [lane_bits hout_data $lanes $lane] [lane_bits hout_cmd $lanes $lane]]
-    set_io_pin_constraint -pin_names $names -region right:[lane_span $lanes $lane]
+    set_io_pin_constraint -pin_names $names -region right:[lane_span $lanes $lane $header_out_pin_span]
 }
 
 # AHB-LITE, NORTH ABOVE THE WEST STRIP

@@ -33,6 +33,10 @@ set row_orient {
 # PINS
 set pin_hor_layers {M4 M6}
 set header_pin_span 44.0
+# The east pins spread past the lane's band into the east strip, whose routes above and
+# below the band stay free. At the band's own height the wires into the pins left the
+# router's worst crowding at the east edge and failed detailed routing (run r37).
+set header_out_pin_span 80.0
 set pin_ver_layers M5
 set clock_pin_layer M7
 
@@ -152,6 +156,10 @@ set hold_buffer_percent 7
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_hold_setup_cost 30.0
 set eco_hold_rounds 3
+# Setup room is also found for endpoints up to this far above the margin, because the cells
+# of the first round move their neighbours and reroute their clocks: in run r37, 18 of the 22
+# endpoints under the margin in the second round had been above it at the start.
+set eco_hold_watch 10.0
 
 # CLOCK DRIVERS ON THE ROUTES
 # The drivers of clock nets over this share of the clock limit on the extracted routes are
@@ -166,7 +174,9 @@ set eco_slew_aim 0.85
 # Pins within this share of the data limit by the flow's extraction are taken too, because
 # sign-off's own extraction reads a little slower: a pin at 80.1 ps there read under 80 here.
 set eco_slew_flag 0.95
-set eco_slew_rounds 4
+# In run r37 the fifth round still found two long nets between the lanes over the limit,
+# one with a stronger cell left and one to split.
+set eco_slew_rounds 6
 set eco_slew_split_cell BUFx8
 
 # ROUTING AND FILL
