@@ -37,6 +37,13 @@ if {$run_kind eq "counts"} {
     set_keep_hierarchy -all
 }
 
+# CLOCK GATES
+# A register enable shared by at least five bits gets a clock gate: the gate's clock pin
+# loads the tree as 4.6 scan flops do (2.19 against 0.48 fF at TT), while its area (0.26 um2)
+# pays for itself from three enable multiplexers on. At most 24 bits stand behind one gate,
+# the tree builder's leaf cluster, so that no gate needs a tree of its own.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 5 -max_bits 24
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff -read_dir [file normalize [file dirname $::env(EMAP_OVERLAY)]] $::env(EMAP_FUNC_SDC)
 

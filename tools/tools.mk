@@ -21,3 +21,6 @@ LAYOUT_VERSION = $(LAYOUT) --version
 
 # Outline, orientation and scan checks read the database in the same tool.
 CHECK_RUN = $(LAYOUT) -exit
+
+# SIMULATION
+SIM_VERSION = $(SIMULATOR) --version
