@@ -98,7 +98,9 @@ $(REPORTS)/synth_units.txt: $(SIGNATURES)/synth.sig
 # routes, hold at FF is repaired before setup at SS, because the FF session cannot see the
 # setup slack that its sizing takes, and the SS repair then wins it back.
 STAGE_SCRIPTS := flow/common.tcl flow/kit.tcl flow/settings.tcl tools/tools.mk $(wildcard $(LAYOUT_HOOKS)/*.tcl)
-TIMED := $(FUNC_SDC) $(OVERLAY)
+# The workload's port dump (power.mk) prices power in every timed stage.
+WORKLOAD_VCD := $(BUILD)/power/workload.vcd
+TIMED := $(FUNC_SDC) $(OVERLAY) $(WORKLOAD_VCD)
 
 LAYOUT_STAGES := \
 	floorplan:1_synth.v:2_floorplan.odb: \
@@ -131,20 +133,21 @@ stage_corner = $(word 5,$(subst :, ,$(1)))
 
 # A stage that names the fast corner times hold there, with the fast role's derates.
 corner_env = $(if $(call stage_corner,$(1)),SIGNOFF_CORNER=$(call stage_corner,$(1)) SIGNOFF_ROLE=fast)
+power_env = $(if $(call stage_timed,$(1)),EMAP_WORKLOAD_VCD=$(WORKLOAD_VCD))
 
 define layout_stage
 $(SIGNATURES)/$(call stage_name,$(1)).sig: $(BUILD)/$(call stage_in,$(1)) flow/$(call stage_name,$(1)).tcl $(STAGE_SCRIPTS) $(if $(call stage_timed,$(1)),$(TIMED)) FORCE
 	$$(signature)
 
 $(BUILD)/$(call stage_out,$(1)): $(SIGNATURES)/$(call stage_name,$(1)).sig
-	$$(call run_timed,$(basename $(call stage_out,$(1))),EMAP_IN=$(BUILD)/$(call stage_in,$(1)) EMAP_OUT=$$@ $(call corner_env,$(1)) $(LAYOUT_RUN) flow/$(call stage_name,$(1)).tcl)
+	$$(call run_timed,$(basename $(call stage_out,$(1))),EMAP_IN=$(BUILD)/$(call stage_in,$(1)) EMAP_OUT=$$@ $(call corner_env,$(1)) $(call power_env,$(1)) $(LAYOUT_RUN) flow/$(call stage_name,$(1)).tcl)
 
 .PHONY: $(call stage_name,$(1)) do-$(call stage_name,$(1))
 $(call stage_name,$(1)): $(BUILD)/$(call stage_out,$(1))
 
 # Runs the stage alone from the saved database before it.
 do-$(call stage_name,$(1)):
-	$$(call run_timed,$(basename $(call stage_out,$(1))),EMAP_IN=$(BUILD)/$(call stage_in,$(1)) EMAP_OUT=$(BUILD)/$(call stage_out,$(1)) $(call corner_env,$(1)) $(LAYOUT_RUN) flow/$(call stage_name,$(1)).tcl)
+	$$(call run_timed,$(basename $(call stage_out,$(1))),EMAP_IN=$(BUILD)/$(call stage_in,$(1)) EMAP_OUT=$(BUILD)/$(call stage_out,$(1)) $(call corner_env,$(1)) $(call power_env,$(1)) $(LAYOUT_RUN) flow/$(call stage_name,$(1)).tcl)
 endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
@@ -295,3 +298,4 @@ clean:
 FORCE:
 include checks.mk
 include own_checks.mk
+include power.mk

@@ -43,6 +43,11 @@ proc read_constraints {} {
     set corner [sta::cmd_corner]
     set_wire_rc -clock -resistance [expr {[est::wire_clk_resistance $corner] / 1e9}] \
         -capacitance [expr {[est::wire_clk_capacitance $corner] * 1e9 * $::clock_wire_cap_scale}]
+
+    # Stages that optimize price power by the workload.
+    if {[info exists ::env(EMAP_WORKLOAD_VCD)]} {
+        hook power
+    }
 }
 
 proc set_routing {} {
