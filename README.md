@@ -193,7 +193,9 @@ The test command, which CI runs, is:
 It runs the sign-off command on the lock, the design, the bench, coverage
 and mutants (with the counting bench), the flow at full size through detailed routing with its checks,
 the early sign-off check on the placed design, the floorplan and scan check,
-and the equivalence proof of the last netlist. `make signoff` rebuilds every
+and the equivalence proof of the last netlist. The sign-off command's checks of
+the RTL and the benches need no layout, so they run on 6 cores beside the
+layout steps, which run in order on 8. `make signoff` rebuilds every
 stage from a clean checkout to GDS and runs the whole sign-off and the
 project's own checks. `make own-checks` runs those checks alone on the final
 database, and `make own-selftest` runs each of them once on a copy of its
@@ -202,6 +204,11 @@ those copies are test cases in `tests/cases/own/`. `make handoff` builds
 the hand-off views into `build/emap/handoff` from the final database and GDS,
 reads each of them back, and sets the timing models against the block's own
 timing. [doc/integration.rst](doc/integration.rst) lists the views.
+`make workload-vcd` writes `build/emap/power/workload.vcd`, the design's
+ports (clocks included) over 2,048 core cycles of the workload test's
+measuring window, for the layout's power estimates. The design's scope in
+the file is `emap_tb/dut`. The file is rebuilt when the RTL, the bench or
+the dump module in `tests/power/` change, and is never committed.
 
 Tools needed: the `signoff` command, which is the project's sign-off, and the
 synthesis, layout, simulation and equivalence tools named in
