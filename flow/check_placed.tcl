@@ -40,7 +40,10 @@ while {[gets $outline line] >= 0} {
 }
 close $outline
 set start [expr {$start_area / ($width * $height)}]
-judge [near $start $plan_utilization 0.005] [format "utilization at the floorplan %.1f%%" [expr {100 * $start}]]
+# A netlist that shrank after the outline was frozen starts under the plan in that outline.
+set frozen [expr {[llength $frozen_outline] == 2 && [near $width [lindex $frozen_outline 0] 0.001] && [near $height [lindex $frozen_outline 1] 0.001]}]
+judge [expr {[near $start $plan_utilization 0.005] || ($frozen && $start < $plan_utilization)}] \
+    [format "utilization at the floorplan %.1f%%%s" [expr {100 * $start}] [expr {$frozen ? " in the frozen outline" : ""}]]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -247,6 +250,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     judge [expr {$last_ok && [dict keys $clocks] eq $want && !$first_stage}] \
         [format "chain %d: %d flops on %s, %.0f um, longest hop %.0f um (%s), ends at scan_out\[%d\]%s" $chain [llength $members] [dict keys $clocks] $wire $longest $longest_at $chain [expr {$first_stage ? " on a synchroniser's first stage" : ""}]]
 }
+# The setup repair strings buffers on scan_en's way to the clock gates' test enables, more
+# cells deep than source_of follows, so each pin is found on the tree from the port instead.
+set enable_nets {}
+foreach net [enable_tree] {
+    dict set enable_nets [$net getName] 1
+}
 set flops 0
 set unchained 0
 set enabled 1
@@ -256,7 +265,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $on_chain $inst]} {
         incr unchained
     }
-    if {[source_of [$inst findITerm SE]] ne {port scan_en}} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || ![dict exists $enable_nets [$net getName]]} {
         set enabled 0
     }
 }

@@ -35,10 +35,17 @@ set figure [format "%.2f%% (%.0f um2 of cells, taps and %d memories in %.0f um2 
 # VERDICT
 # The outline rounds up to whole sites and rows and counts taps before they exist, so the
 # scan-inserted netlist may sit a little off the target.
+# The outline was frozen at RTL freeze, and a netlist that shrank after it starts under the
+# target in that outline.
+set settings [open flow/settings.tcl r]
+regexp {set frozen_outline \{([\d.]+) ([\d.]+)\}} [read $settings] -> frozen_width frozen_height
+close $settings
+set die [$block getDieArea]
+set frozen [expr {[info exists frozen_width] && abs([$die dx] / double($micron) - $frozen_width) < 0.001 && abs([$die dy] / double($micron) - $frozen_height) < 0.001}]
 switch $stage {
     start {
-        set ok [expr {abs($utilization - $target) <= $tolerance}]
-        puts "[expr {$ok ? "PASS" : "FAIL"}]  starting utilization $figure, target $target% within $tolerance"
+        set ok [expr {abs($utilization - $target) <= $tolerance || ($frozen && $utilization < $target)}]
+        puts "[expr {$ok ? "PASS" : "FAIL"}]  starting utilization $figure, target $target% within $tolerance[expr {$frozen ? ", or under it in the frozen outline" : ""}]"
         exit [expr {!$ok}]
     }
     placed {
