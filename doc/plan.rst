@@ -264,7 +264,9 @@ The frozen RTL synthesizes to 73,155 cells with 28,320 flip-flops and clock
 gates, because every scan flop has only an inverted output (one inverter a
 flop, 21,614 in all) and the lookup keeps registers beside each memory.
 Placed and routed it has 138,635 cells in release 1.1 and 133,238 in
-release 1.2, under the ceiling of 164,000.
+release 1.2, under the ceiling of 164,000. Release 1.3's RTL, whose delay
+banks alternate their polarity, synthesizes to 55,437 cells with 354 clock
+gates more, and places and routes to 115,176.
 Run r11 counts where the growth comes from on a build of 141,763 cells:
 
 - 2,752 port buffers, 2,575 clock tree cells and 1,433 scan-enable buffers.
@@ -280,121 +282,128 @@ Run r11 counts where the growth comes from on a build of 141,763 cells:
 
 From release 1.2 the repairs may size the scan flops to SDFHx2 and SDFHx3
 (not SDFHx4, whose clock pin is a third heavier), and the hold repair at FF
-may use the kit's hold buffers. Legalizing inside the resize step, by the
-placer's own spreading, made the layout worse again (run r28). The table
-gives cells, area and power by class for release 1.1 (run r25) and for the
-layout of release 1.2 (run r28, trial F3, the same layout as the release
-run), from ``scripts/class_table.py`` on the sign-off power table, at the
-workload's activity.
+may use the kit's hold buffers. Release 1.3 takes away most of the
+inverters between the delay banks in the RTL (see Pipeline), and synthesis
+gates the clocks of every register enable of 5 to 24 bits (354 gates over
+4,361 bits, mostly the locator table and the counters). A gate's clock pin
+loads the tree as 4.6 scan flops do (2.19 against 0.48 fF at TT), and its
+area (0.26 um2) pays for itself from three enable multiplexers on, so five
+bits is the least that pays; 24 is the tree builder's leaf cluster. The
+table gives cells, area and power by class for release 1.2 (run r33) and
+release 1.3 (run r38), from ``scripts/class_table.py`` on the sign-off power
+table, at the workload's activity.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - 1.1 cells
-     - 1.1 um2
-     - 1.1 mW
      - 1.2 cells
      - 1.2 um2
      - 1.2 mW
+     - 1.3 cells
+     - 1.3 um2
+     - 1.3 mW
    * - Memories
      - 24
      - 33,708
-     - 94.18
+     - 94.19
      - 24
      - 33,708
      - 94.19
    * - Scan flops (SDFH*)
      - 28,242
-     - 10,297
-     - 34.21
-     - 28,242
      - 10,503
      - 36.12
+     - 28,242
+     - 10,449
+     - 27.64
    * - Clock gates (ICG*)
      - 78
      - 55
-     - 0.44
-     - 78
-     - 55
      - 0.42
+     - 432
+     - 302
+     - 0.78
    * - Clock tree buffers
-     - 2,921
-     - 611
-     - 19.59
      - 2,617
      - 552
      - 17.45
+     - 2,706
+     - 569
+     - 16.69
    * - Electrical repair (load_slew*)
-     - 23,839
-     - 2,509
-     - 9.88
      - 21,563
      - 2,229
      - 7.93
+     - 24,257
+     - 2,411
+     - 10.73
    * - Setup repair (rebuffer*)
-     - 26,495
-     - 1,840
-     - 5.69
      - 22,482
      - 1,844
      - 6.89
+     - 22,520
+     - 1,968
+     - 6.32
    * - Hold cells (hold*)
-     - 8,543
-     - 685
-     - 2.05
      - 8,831
      - 658
      - 1.72
+     - 6,863
+     - 530
+     - 1.37
    * - Port buffers (input*, output*)
-     - 2,062
-     - 172
-     - 0.96
      - 2,373
      - 203
      - 1.39
+     - 2,435
+     - 212
+     - 1.18
    * - Scan-enable tree
-     - 2,184
-     - 207
-     - 0.00
      - 2,184
      - 210
      - 0.00
+     - 1,433
+     - 173
+     - 0.00
    * - Synthesized inverters
-     - 23,523
-     - 1,189
-     - 4.07
      - 24,160
      - 1,256
      - 4.59
+     - 9,581
+     - 509
+     - 1.28
    * - All other logic
-     - 20,748
-     - 2,674
-     - 2.27
      - 20,708
      - 2,670
      - 2.21
+     - 16,707
+     - 2,181
+     - 2.11
    * - Standard cells
-     - 138,635
-     - 20,240
-     - 79.17
      - 133,238
      - 20,181
      - 78.73
+     - 115,176
+     - 19,303
+     - 68.11
    * - All
-     - 138,659
-     - 53,948
-     - 173.35
      - 133,262
      - 53,888
      - 172.91
+     - 115,200
+     - 53,011
+     - 162.30
 
 The scan-enable tree draws nothing at the workload, since scan_en is held.
-The inverters behind the flops stay because the sign-off's equivalence and
-RTL checks compare registers by value from matching start states: a
-register turned to store its complement, as run r28 tried in layout, fails
-them from the first cycle. Release 1.2's targets of 165 mW and 18,700 um2
-are missed, with the causes that r28 gives.
+The gated registers hold their clocks while they are not written, which
+takes 8.5 mW off the scan flops, and the inverters that the banks no longer
+need take 3.3 mW. Each bank's output now drives the whole hop to the next
+bank, and the electrical repair gives back 2,700 buffers and 2.8 mW.
+Release 1.3 meets the power target of 165 mW and misses the cell area target
+of 18,700 um2 by 603 um2, with the causes that run r37 gives: the setup and
+electrical repairs on the lanes' long buses, which the resize step's
+legalization leaves behind the tree, and the scan flops themselves.
 
 Floorplan
 ---------
@@ -452,7 +461,11 @@ LEF beyond the die.
   both lanes, the locator table and the AHB side. An east strip of 19.8 um
   holds the rewrite and the output registers.
 - Lane 0's header pins take the north half of the west and east edges, and
-  lane 1's the south half. The AHB pins sit on the north edge above the west
+  lane 1's the south half. The header-in pins of a lane stand within 44 um
+  centred on its band. From release 1.3 its header-out pins spread over
+  80 um, past the band into the east strip, because the routes into 705
+  output pins on the band's own height crowded the east edge beyond what
+  detailed routing could finish (run r37). The AHB pins sit on the north edge above the west
   strip, ``clk_core`` on M7 at the middle of the south edge, and the reset
   and scan pins on the south edge below the west strip.
 - Signals route on M1 to M7. M5 to M7 over the memories carry the channel
@@ -483,3 +496,8 @@ Power and clock structure
   more than 10 ps after the mean takes, with the tree buffers below it, the
   SLVT flavour of its cell, which shares the layout and needs no new wire.
   Run r16 records this and the trials that did not serve.
+- From release 1.3, synthesis adds a clock gate to every register enable
+  of 5 to 24 bits, beside the delay banks' own gates. Synthesis ties each
+  new gate's test enable low, and the scan swap joins it to ``scan_en``, so
+  that shift clocks every register. Placement and the repairs price power by
+  the ports of the bench's workload run, which make dumps at build time.

@@ -2,16 +2,16 @@ name,figure,value
 emap,bench_cycles,13929
 emap,bench_latency_cycles,12
 emap,bench_throughput_mpps,2801
-emap,cell_area_um2,20181
+emap,cell_area_um2,19303.1
 emap,core_area_um2,72579.5
 emap,die_area_um2,72698.4
 emap,excepted_endpoints,7488
 emap,exceptions,24
-emap,hold_slack_ns,0.002667
+emap,hold_slack_ns,0.000962
 emap,max_delays_ns,12.714
 emap,period_ns,0.714
-emap,power_mw,172.912
-emap,setup_slack_ns,0.038848
-emap,synth_cells,73155
-emap,timed_endpoints,122474
-emap,wire_length_um,1.6787e+06
+emap,power_mw,162.296
+emap,setup_slack_ns,0.025442
+emap,synth_cells,55437
+emap,timed_endpoints,123182
+emap,wire_length_um,1.63361e+06
