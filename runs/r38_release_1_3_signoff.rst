@@ -73,6 +73,13 @@ layout script. Rerun on this build at 411118e, ``make own-checks check`` and
     selftest  utilization-check  FAIL as expected: starting utilization 68.47% ...
     SELFTEST PASS: 7 checks failed on their bad inputs
 
+The placed-design check at 411118e was also run on two broken inputs from the
+CI rehearsal's build of 411118e: with one scan flop's SE cut from the tree
+(``tests/cases/own/scan_enable_cut.tcl``) it fails on "every scan enable pin
+is driven from scan_en through buffers", and with the outline report's memory
+area raised to 35,730 um2 it fails on "utilization at the floorplan 67.4% in
+the frozen outline".
+
 Against r33 (release 1.2)
 -------------------------
 
