@@ -383,6 +383,56 @@ check's time or verdict. The logs of r17, r18 and r21 show version 1.6d.
      -
      -
      -
+   * - `r37 <r37_power_area_second_round.rst>`_
+     - 0fb7ac3 and the trials' changes
+     - Power and area trials of release 1.3, T1 to T5b; T5 final with slack, electrical and power passing
+     - +25.4 (sign-off, T5)
+     - 0
+     - +1.0 at FF (sign-off, T5)
+     - T1 596 router violations, T2 3,216, T3a overflow, T4 and T5 clean
+     - 0 (T4, T5)
+     - 115,176 (T5)
+     - 73.3% (T5)
+   * - `r38 <r38_release_1_3_signoff.rst>`_
+     - e328a66 (own checks again at 411118e)
+     - Whole sign-off of release 1.3, SIGNOFF OPEN (goals: cell area)
+     - +25.4 (sign-off), +13.7 (flow)
+     - 0
+     - +1.0 (sign-off, FF)
+     - Router checker clean
+     - 0
+     - 115,176
+     - 73.3%
+   * - `r39 <r39_release_1_3_release_run.rst>`_
+     - 411118e
+     - Release run (``--release``) on r38's build
+     - As r38
+     - As r38
+     - As r38
+     - As r38
+     - As r38
+     - As r38
+     - As r38
+   * - `r40 <r40_release_1_3_handoff.rst>`_
+     - e328a66
+     - Hand-off views of r38's build, each read back
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r41 <r41_release_1_3_deck_second_draw.rst>`_
+     - e328a66
+     - Deck, second draw of windows, on r38's build
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Layout picture
 --------------
@@ -390,5 +440,5 @@ Layout picture
 The README's picture, ``layout.png``, is a copy of
 ``build/emap/final/emap.png`` that ``make picture`` scales down after
 ``make final``. The drawing is made by ``flow/picture.tcl``. The current copy
-comes from the final database of run r29, release 1.2; the same drawing
-made from r33's final database is the same file.
+comes from the final database of run r38, release 1.3, scaled with the
+same command as ``make picture`` uses.
