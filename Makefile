@@ -275,16 +275,21 @@ picture: $(FINAL)/emap.png
 
 # CI FLOW
 # The flow at full size through detailed routing, its repair and both ECOs, held to its
-# constraints, macros, supplies, routes and slack at both corners.
+# constraints, macros, supplies, routes and slack at both corners. Each corner is timed in
+# the functional mode and in scan shift, whose constraints alone time the scan paths from
+# each flop to the next one of its chain and the paths to scan_out.
 # A check that stops without its verdict, such as on a crash or a full disk, shows the end of
 # its log, and only its own pass line passes.
-ci_check = EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt $(2) $(CHECK_RUN) flow/ci_check.tcl > $(REPORTS)/ci_check.$(1).txt 2>&1 \
-	|| { grep -E '^(FAIL|CI FLOW|note)' $(REPORTS)/ci_check.$(1).txt; echo "ci-flow: the check at $(1) failed; its log ends:"; tail -15 $(REPORTS)/ci_check.$(1).txt; exit 1; }; \
-	grep -E '^(FAIL|CI FLOW|note)' $(REPORTS)/ci_check.$(1).txt && grep -q '^CI FLOW PASS' $(REPORTS)/ci_check.$(1).txt
+# ci_check MODE, CORNER, SETTINGS
+ci_check = EMAP_IN=$< EMAP_DRC=$(REPORTS)/eco_hold.drc.rpt SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) $(3) $(CHECK_RUN) flow/ci_check.tcl > $(REPORTS)/ci_check.$(1).$(2).txt 2>&1 \
+	|| { grep -E '^(FAIL|CI FLOW|note)' $(REPORTS)/ci_check.$(1).$(2).txt; echo "ci-flow: the check of mode $(1) at $(2) failed; its log ends:"; tail -15 $(REPORTS)/ci_check.$(1).$(2).txt; exit 1; }; \
+	grep -E '^(FAIL|CI FLOW|note|pass .*(slack|constraints|endpoints))' $(REPORTS)/ci_check.$(1).$(2).txt && grep -q '^CI FLOW PASS' $(REPORTS)/ci_check.$(1).$(2).txt
 
 ci-flow: $(BUILD)/9_7_eco_hold.odb
-	$(call ci_check,SS,)
-	$(call ci_check,FF,SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast)
+	$(call ci_check,func,SS,)
+	$(call ci_check,func,FF,SIGNOFF_ROLE=fast)
+	$(call ci_check,shift,SS,)
+	$(call ci_check,shift,FF,SIGNOFF_ROLE=fast)
 
 include handoff.mk
 

@@ -92,9 +92,11 @@ set_max_delay -from [get_ports {scan_in[*]}] 10000
 set_false_path -to [get_ports {scan_out[*]}]
 
 # CORE RESET
-# rst_core_n is asynchronous and only enters two-flop synchronisers, one in each domain.
-# We bound it to one core period, so that both domains see a release within about one
-# core cycle of each other, and leave hold out because the release has no edge relation.
+# rst_core_n is asynchronous and only enters two-flop synchronisers, one in each domain, and
+# each domain's reset acts two to three edges of its own clock after the pin changes. We bound
+# the way from the pin to each synchroniser's first stage to one core period, so that the
+# wire adds at most that to either domain's reset, and leave hold out because the release has
+# no edge relation.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 714
 set_false_path -hold -from [get_ports rst_core_n]

@@ -13,23 +13,45 @@ proc judge {ok text} {
 }
 
 # PENDING ROWS
-# A slack or routing miss may stand while signoff/pending lists it under a key of this
-# design, such as emap:slack:setup/func/SS or emap:routing:*.
-set pending {}
+# A routing miss may stand while signoff/pending has a row for this design's routing check,
+# such as emap:routing:*. A slack miss may stand only where a row's key names that check,
+# mode and corner as sign-off names the item, such as emap:slack:hold/shift/FF; a key may hold
+# * as sign-off's keys do, and a key without an item names every item of the check.
+set pending_routing 0
+set pending_slack {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending r]
     while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*(emap[\w-]*:(slack|routing)\S*)} $line -> key group]} {
-            dict set pending $group 1
+        if {![regexp {^\s*([\w*-]+):(\w+)(?::(\S+))?} $line -> name group item]} continue
+        if {![string match $name emap]} continue
+        if {$item eq ""} {
+            set item *
+        }
+        switch -- $group {
+            routing {set pending_routing 1}
+            slack {lappend pending_slack $item}
         }
     }
     close $channel
 }
 
+proc slack_pending {item} {
+    foreach pattern $::pending_slack {
+        if {[string match $pattern $item]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(SIGNOFF_CORNER)
+puts "note  mode $mode at $corner"
+
 # CONSTRAINTS
 # Every object that the constraints name must exist, so the SDC is read with its warnings
 # kept, and any that finds nothing fails the check.
-set sdc_log $reports/ci_check.sdc.log
+set sdc_log $reports/ci_check.$mode.$corner.sdc.log
 sta::redirect_file_begin $sdc_log
 read_constraints
 sta::redirect_file_end
@@ -41,8 +63,8 @@ set_propagated_clock [all_clocks]
 
 # An input port that no cell reads is listed as an endpoint, but it has no path to time,
 # so it is reported apart and not counted.
-check_setup -unconstrained_endpoints -verbose > $reports/ci_check.setup.txt
-set channel [open $reports/ci_check.setup.txt r]
+check_setup -unconstrained_endpoints -verbose > $reports/ci_check.$mode.$corner.setup.txt
+set channel [open $reports/ci_check.$mode.$corner.setup.txt r]
 set unconstrained {}
 set unread {}
 foreach line [split [read $channel] \n] {
@@ -58,73 +80,86 @@ close $channel
 judge [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] unconstrained endpoints[expr {[llength $unconstrained] ? ": [join [lrange $unconstrained 0 9] {, }]" : ""}]"
 puts "note  [llength $unread] input ports that no cell reads[expr {[llength $unread] ? ": [join $unread {, }]" : ""}]"
 
-# MACROS
-set die [$block getDieArea]
-set grid [[ord::get_db_tech] getManufacturingGrid]
-set macros {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
-    set on_grid [expr {$grid == 0 || ([$box xMin] % $grid == 0 && [$box yMin] % $grid == 0)}]
-    set overlap 0
-    foreach other $macros {
-        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-            set overlap 1
+# LAYOUT
+# Macros, supplies and routes do not depend on the mode, so only the functional mode's run
+# judges them.
+if {$mode eq "func"} {
+    # MACROS
+    set die [$block getDieArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+        set on_grid [expr {$grid == 0 || ([$box xMin] % $grid == 0 && [$box yMin] % $grid == 0)}]
+        set overlap 0
+        foreach other $macros {
+            if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+                set overlap 1
+            }
+        }
+        lappend macros $box
+        judge [expr {$inside && $on_grid && !$overlap && [$inst isFixed]}] "macro [$inst getName] inside the die, on the grid, fixed and alone"
+    }
+
+    # SUPPLIES
+    set loose 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr loose
+            }
         }
     }
-    lappend macros $box
-    judge [expr {$inside && $on_grid && !$overlap && [$inst isFixed]}] "macro [$inst getName] inside the die, on the grid, fixed and alone"
-}
+    judge [expr {$loose == 0}] "$loose supply pins on no net"
+    foreach net {VDD VSS} {
+        judge [expr {![catch {check_power_grid -net $net}]}] "$net passes the grid check"
+    }
 
-# SUPPLIES
-set loose 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr loose
+    # ROUTING
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
         }
     }
-}
-judge [expr {$loose == 0}] "$loose supply pins on no net"
-foreach net {VDD VSS} {
-    judge [expr {![catch {check_power_grid -net $net}]}] "$net passes the grid check"
-}
+    judge [expr {$unrouted == 0}] "$unrouted unrouted nets"
 
-# ROUTING
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
+    # The router's last report of markers on this database. A missing report fails.
+    set drc_report $::env(EMAP_DRC)
+    set markers -1
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report r]
+        set markers [regexp -all -line {^\s*violation type} [read $channel]]
+        close $channel
     }
-}
-judge [expr {$unrouted == 0}] "$unrouted unrouted nets"
-
-# The router's last report of markers on this database. A missing report fails.
-set drc_report $::env(EMAP_DRC)
-set markers -1
-if {[file exists $drc_report]} {
-    set channel [open $drc_report r]
-    set markers [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-}
-if {$markers < 0} {
-    judge 0 "no router report at $drc_report"
+    if {$markers < 0} {
+        judge 0 "no router report at $drc_report"
+    } else {
+        judge [expr {$markers == 0 || $pending_routing}] "$markers router markers[expr {$markers && $pending_routing ? ", listed as pending" : ""}]"
+    }
 } else {
-    judge [expr {$markers == 0 || [dict exists $pending routing]}] "$markers router markers[expr {$markers && [dict exists $pending routing] ? ", listed as pending" : ""}]"
+    puts "note  macros, supplies and routes are judged in the run of mode func at $corner"
 }
 
 # SLACK
-set spef $reports/ci_check.$::env(SIGNOFF_CORNER).spef
+set spef $reports/ci_check.$mode.$corner.spef
 extract_routes $spef
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set corner $::env(SIGNOFF_CORNER)
 foreach {check slack} [list setup $setup hold $hold] {
-    set listed [dict exists $pending slack]
-    judge [expr {$slack >= 0 || $listed}] [format "%s slack at %s %.1f ps%s" $check $corner $slack [expr {$slack < 0 && $listed ? ", listed as pending" : ""}]]
+    set item $check/$mode/$corner
+    set listed [slack_pending $item]
+    judge [expr {$slack >= 0 || $listed}] [format "%s slack %.1f ps%s" $item $slack [expr {$slack < 0 && $listed ? ", listed as pending" : ""}]]
+    with_output_to_variable text {report_checks -path_delay [expr {$check eq "setup" ? "max" : "min"}] -format short}
+    if {[regexp {Startpoint: (\S+).*Endpoint: (\S+)} $text -> from to]} {
+        puts "note  worst $check path from $from to $to"
+    } else {
+        judge 0 "no worst $check path read"
+    }
 }
 
 puts "[expr {$failures ? "CI FLOW FAIL" : "CI FLOW PASS"}]: $failures failed"

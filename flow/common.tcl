@@ -35,8 +35,15 @@ proc hook {name} {
     }
 }
 
+# The constraints of the mode that SIGNOFF_MODE names: the functional mode, which every stage
+# repairs, or scan shift, which the CI check times as well.
 proc read_constraints {} {
-    read_sdc $::env(EMAP_FUNC_SDC)
+    set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+    switch -- $mode {
+        func {read_sdc $::env(EMAP_FUNC_SDC)}
+        shift {read_sdc $::env(EMAP_SHIFT_SDC)}
+        default {error "no constraints for the mode $mode"}
+    }
     source $::platform_dir/setRC.tcl
 
     # The clock tree is built for the capacitance that extraction gives its wires.

@@ -237,7 +237,10 @@ The test command, which CI runs, is:
 
 It runs the sign-off command on the lock, the design, the bench, coverage
 and mutants (with the counting bench), the flow at full size through detailed routing with its checks,
-the early sign-off check on the placed design, the floorplan and scan check,
+which time the routed design at both corners in the functional mode and in
+scan shift and fail on negative slack unless a row of
+[signoff/pending](signoff/pending) names that check, mode and corner (such as
+`emap:slack:hold/shift/FF`), the early sign-off check on the placed design, the floorplan and scan check,
 and the equivalence proof of the last netlist. The sign-off command's checks of
 the RTL and the benches need no layout, so they run on 6 cores beside the
 layout steps, which run in order on 8. `make signoff` rebuilds every
