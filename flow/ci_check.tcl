@@ -154,11 +154,30 @@ foreach {check slack} [list setup $setup hold $hold] {
     set item $check/$mode/$corner
     set listed [slack_pending $item]
     judge [expr {$slack >= 0 || $listed}] [format "%s slack %.1f ps%s" $item $slack [expr {$slack < 0 && $listed ? ", listed as pending" : ""}]]
-    with_output_to_variable text {report_checks -path_delay [expr {$check eq "setup" ? "max" : "min"}] -format short}
-    if {[regexp {Startpoint: (\S+).*Endpoint: (\S+)} $text -> from to]} {
+    # The report gives the worst path of each path group, worst first; the first is the one.
+    with_output_to_variable text {report_checks -path_delay [expr {$check eq "setup" ? "max" : "min"}] -sort_by_slack -format short}
+    set first [string range $text 0 [string first "Path Type" $text]]
+    if {[regexp {Startpoint: (\S+).*Endpoint: (\S+)} $first -> from to]} {
         puts "note  worst $check path from $from to $to"
     } else {
         judge 0 "no worst $check path read"
+    }
+}
+
+# The paths that only scan shift times, from each flop to the scan input of the next one in
+# its chain and from the last flops to scan_out, are among those judged above. Their own worst
+# slack is shown as well.
+if {$mode eq "shift"} {
+    foreach {group to} [list "scan inputs" [get_pins */SI] "scan outputs" [get_ports scan_out*]] {
+        foreach {check delay} {setup max hold min} {
+            set path [lindex [find_timing_paths -to $to -path_delay $delay -sort_by_slack] 0]
+            if {$path eq ""} {
+                judge 0 "no $check path to the $group"
+                continue
+            }
+            puts [format "note  worst %s slack to the %s %.1f ps, from %s to %s" $check $group \
+                [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
     }
 }
 
