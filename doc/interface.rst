@@ -154,7 +154,8 @@ counts from the most significant bit, so position ``p`` is SID bit
 Header checks and the active SID
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rules are taken in this order. Comparisons are unsigned.
+The rules are taken in this order. Comparisons are unsigned and on full
+values, so ``2 * (LE + 1)`` and ``LE + 1`` never wrap at 8 bits.
 
 1. RH = 0. There is no routing header. The active SID is the DA and no
    segment slot holds it.
@@ -416,7 +417,8 @@ decoded, so the map does not repeat.
    * - 0x02C
      - COUNT_HI
      - R
-     - Bits 47:32 of the last counter read, in bits 15:0
+     - Bits 47:32 of the last counter read, in bits 15:0. It has no reset and
+       is unknown before the first counter read
    * - 0x100 + 4e
      - HIT_COUNT[e]
      - R
@@ -458,9 +460,10 @@ A commit holds ``ahb_hreadyout`` low until the core has answered. The core
 refuses it, and the slave gives ERROR, when the core is in reset or still
 clearing, when the reload flag is set (targets 0 to 2), or when the command
 queue already holds four commands. Target 3 is never refused while the core
-is ready. A refused commit sets its sticky bit in STATUS and changes nothing.
-An accepted commit of target 0 to 2 joins the command queue, and target 3
-clears the reload flag at once.
+is ready. A refused commit changes nothing and sets one sticky bit in STATUS:
+8 if the core is not ready, otherwise 10, otherwise 9. An accepted commit of
+target 0 to 2 joins the command queue, and target 3 clears the reload flag at
+once. An accepted command is in the queue before its OKAY reaches the bus.
 
 While a commit or a mailbox read is in progress, and until the mailbox is
 idle again, writes to DATA0 to DATA7 and COMMIT and every mailbox read are
@@ -512,9 +515,13 @@ QUEUE
    * - 6:4
      - Commands that lane 0 has still to apply
    * - 10:8
-     - Commands that lane 1 has still to apply
+     - Commands that lane 1 has still to apply. Zero when LANES is 1
    * - 31:11, 7, 3
      - Zero
+
+The three fields are taken in one cycle. A lane field drops when the lane
+claims the command's slot, and bits 2:0 one cycle after the last lane's
+claim. A locator command counts in both lane fields until it is applied.
 
 Counter reads
 ~~~~~~~~~~~~~
@@ -536,15 +543,18 @@ lane 0 may run ahead of lane 1 by up to four commands.
 
 A lane applies a session or list command in a slot that no lookup needs. A
 slot is free in a cycle when the header that would read the session memories
-in that cycle is absent, an exception, NOLOC or NOFUNC. The command at the
-lane's position in the queue claims the first free slot. A session write is
+in that cycle is absent, a header-check exception, NOLOC or NOFUNC. The
+command at the lane's position in the queue claims the first free slot,
+except that a list command claims none in the three cycles after the previous
+list command's slot. A session write is
 applied to the session memory in that slot, and a list write is applied to
 the list memories three cycles later in the same slot, which then carries no
 list read. Writes therefore wait for as long as a lane stays saturated with
 lookups, and QUEUE shows what each lane has still to apply.
 
 A locator command is applied once it is at the head of the queue and both
-lanes have applied every earlier command. No lane claims a slot for a session
+lanes have applied every earlier command, four cycles after the slot in
+which the last lane applies the command ahead of it. No lane claims a slot for a session
 or list command in the three cycles after a locator command is applied,
 because headers that matched the old entry are still on their way to the
 session lookup.
@@ -575,7 +585,8 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_core_n`` may be asserted at any time, without regard to ``clk_core``.
-It passes a two-flop synchroniser, so it acts two to three ``clk_core`` edges
+It must stay asserted across at least two rising edges of ``clk_core``. It
+passes a two-flop synchroniser, so it acts two to three ``clk_core`` edges
 after it changes, and ``clk_core`` must run while it is asserted. While the
 core is in reset:
 
@@ -584,6 +595,7 @@ core is in reset:
 - The command queue, the locator table and the counters are cleared. Commands
   not yet applied are lost, including commits that were answered OKAY.
 - The reload flag is set.
+- The staging data and COUNT_HI are kept.
 - The fabric side sees the reset through its own synchroniser and gives
   ERROR to a commit or mailbox read that is waiting on the core.
 
@@ -599,8 +611,8 @@ Fabric reset
 ``ahb_hresetn`` is the synchronous reset of the AHB side and is sampled on
 ``clk_ahb``. While it is low, ``ahb_hreadyout`` is high and no transfer is
 taken. A transfer in the first cycle after it rises is taken. It clears the
-AHB state and the sticky bits. It does not change the staging data, the
-tables, the counters, the queue, the reload flag or the headers. A commit or
+AHB state and the sticky bits. It does not change the staging data,
+COUNT_HI, the tables, the counters, the queue, the reload flag or the headers. A commit or
 mailbox read in progress when the fabric reset is asserted completes in the
 core, or does not, and its answer is lost. The mailbox finishes that exchange
 by itself, and a new access waits for it with wait states.

@@ -134,7 +134,8 @@ crosses to the core through a four-phase request and acknowledge mailbox,
 whose held command and data are qualified by the synchronised request. The
 core copies the command into a queue of four. Each lane applies session and
 list writes in slots that carry no lookup. A session write lands at stage 6
-and a list write at stage 9 of the same slot, so every header sees both
+and a list write, which waits three cycles in one holding register on its
+way to the list memories, at stage 9 of the same slot, so every header sees both
 tables as they stood at one point of the command order. A locator write waits
 until both lanes have applied every earlier command and then blocks claims for
 three cycles, until the headers that matched the old entry have passed the
@@ -169,7 +170,7 @@ Clocks, resets and modes
   ``emap_reset_sync``.
 - ``rst_core_n`` passes a two-flop synchroniser and then acts as the core's
   synchronous reset. A second synchroniser on ``clk_ahb`` resets the fabric
-  half of the mailbox, so that both halves restart together.
+  half of the mailbox.
 - ``ahb_hresetn`` is the fabric's synchronous reset, used directly and timed
   as an AHB input, so that a transfer in the first cycle after it rises is
   taken.
@@ -183,7 +184,11 @@ Corners and the long-life overlay
 ---------------------------------
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, each with 5% OCV
-early and late. The memories have only a typical view, so they take 10%. A
+early and late. The memories' Liberty view has one operating condition,
+typical at 0.7 V and 25 C, and the flow and sign-off read it at SS and FF
+alike, so the memories' timing and power are their typical view at every
+corner. They take 10%, and every figure in this plan that rests on them is an
+estimate. A
 script builds an overlay from the installed kit at build time, and it only
 tightens:
 
@@ -219,8 +224,8 @@ Stage at SS
      - 558
 
 That is about 500 ps of nominal logic and wire once the 9% late derate is
-taken out. Paths from the memories start 240 ps late (218 ps clock to output
-with the 10% derate), so stage 7 holds only the half select and wire.
+taken out. Paths from the memories start an estimated 240 ps late (218 ps
+clock to output of the typical view with the 10% derate), so stage 7 holds only the half select and wire.
 
 Ports
 ~~~~~
@@ -251,8 +256,8 @@ and that is more than three session memories can take before their read data
 beats the stage-7 registers' hold at SS. We therefore hold each memory to its
 own need: every memory input keeps at least 10 ps of hold slack at FF, and the
 clock check reports each memory's lead beside that slack. In run r11 the
-leads at FF run from 35.1 to 105.2 ps, and the least input hold slack is
-29.0 ps (lane 0 session memory 0, which needs 16.1 ps). The 45 ps of the first plan, taken for all memories alike, would have cost
+leads at FF run from 35.1 to 105.2 ps, and the least input hold slack is an
+estimated 29.0 ps (lane 0 session memory 0, which needs 16.1 ps). The 45 ps of the first plan, taken for all memories alike, would have cost
 that memory 19 ps of input setup at SS for no hold that it needs.
 
 Size
@@ -291,7 +296,8 @@ area (0.26 um2) pays for itself from three enable multiplexers on, so five
 bits is the least that pays; 24 is the tree builder's leaf cluster. The
 table gives cells, area and power by class for release 1.2 (run r33) and
 release 1.3 (run r38), from ``scripts/class_table.py`` on the sign-off power
-table, at the workload's activity.
+table, at the workload's activity. The power figures are estimates, the
+memories' rows and totals most of all.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +406,7 @@ The gated registers hold their clocks while they are not written, which
 takes 8.5 mW off the scan flops, and the inverters that the banks no longer
 need take 3.3 mW. Each bank's output now drives the whole hop to the next
 bank, and the electrical repair gives back 2,700 buffers and 2.8 mW.
-Release 1.3 meets the power target of 165 mW and misses the cell area target
+Release 1.3 meets the power target of 165 mW by its estimate and misses the cell area target
 of 18,700 um2 by 603 um2, with the causes that run r37 gives: the setup and
 electrical repairs on the lanes' long buses, which the resize step's
 legalization leaves behind the tree, and the scan flops themselves.
