@@ -433,6 +433,17 @@ check's time or verdict. The logs of r17, r18 and r21 show version 1.6d.
      -
      -
      -
+   * - `r42 <r42_shift_mode_ci_signoff.rst>`_
+     - 4c6db23 (CI check of 7df4e87)
+     - Whole sign-off, SIGNOFF OPEN (goals: cell area); databases equal a
+       clean build of 0d24e18; CI flow check in scan shift passes
+     - +25.4 (sign-off), +11.3 (CI check, SS)
+     - 0
+     - +1.0 (sign-off, FF)
+     - Router checker clean
+     - 0
+     - 115,176
+     - 73.3%
 
 Layout picture
 --------------
@@ -441,4 +452,5 @@ The README's picture, ``layout.png``, is a copy of
 ``build/emap/final/emap.png`` that ``make picture`` scales down after
 ``make final``. The drawing is made by ``flow/picture.tcl``. The current copy
 comes from the final database of run r38, release 1.3, scaled with the
-same command as ``make picture`` uses.
+same command as ``make picture`` uses. The final database of run r42 gives the same
+copy byte for byte.
