@@ -82,6 +82,11 @@ ci-flow``, in 34 s for all four runs. Its report lines::
     note  worst hold slack to the scan outputs 96.0 ps, from u_locator_table.loc_mask[29]$_DFFE_PP_/QN to scan_out[0]
     CI FLOW PASS: 0 failed
 
+The CI rehearsal of 3768e8a (``.ci/run`` on a clean clone with an empty
+HOME, alone on the machine: PASS in 968 s, ci-flow 648 s) built its own
+layout and printed the same lines at both corners in both modes; its two
+shift runs took 14 s.
+
 The functional runs gave setup +11.3 ps and hold +1.5 ps at SS, and setup
 +176.4 and hold +2.1 ps at FF, all passing. What the shift mode found: no
 miss. Its worst setup and hold at each corner are paths that the functional

@@ -277,8 +277,10 @@ ImageMagick (for the README's picture) and the ASAP7 platform of
 OpenROAD-flow-scripts. `build/` may be a link to a folder elsewhere. The
 build takes about 5 GB for CI and 11 GB for `make signoff` and `make handoff`;
 `make ci` stops at once with under 8 GB free on its disk. On a clean clone
-of 411118e (release 1.3) with an empty HOME, `make ci` took 1,249 s
-(21 minutes) beside the whole sign-off run r38, against 1,958 s alone for
+of 3768e8a with an empty HOME, alone on the machine, `make ci` took 968 s
+(16 minutes); the flow check's two runs in scan shift add 14 s of it to the
+layout lane. On a clean clone of 411118e (release 1.3), `make ci` took
+1,249 s beside the whole sign-off run r38, against 1,958 s alone for
 release 1.2 and 1,287 s for release 1.1. The layout steps grew in 1.2
 (about 380 s inferred for 1.1's flow against 967 s measured for 1.2's), where
 the crowded east edge slowed detailed routing and its repairs; release 1.3's
