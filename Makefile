@@ -276,8 +276,8 @@ picture: $(FINAL)/emap.png
 # CI FLOW
 # The flow at full size through detailed routing, its repair and both ECOs, held to its
 # constraints, macros, supplies, routes and slack at both corners. Each corner is timed in
-# the functional mode and in scan shift, whose constraints alone time the scan paths from
-# each flop to the next one of its chain and the paths to scan_out.
+# the functional mode and in scan shift, whose constraints alone time the paths to scan_out
+# and the scan paths from each flop to the next one of its chain at the shift period.
 # A check that stops without its verdict, such as on a crash or a full disk, shows the end of
 # its log, and only its own pass line passes.
 # ci_check MODE, CORNER, SETTINGS

@@ -164,9 +164,10 @@ foreach {check slack} [list setup $setup hold $hold] {
     }
 }
 
-# The paths that only scan shift times, from each flop to the scan input of the next one in
-# its chain and from the last flops to scan_out, are among those judged above. Their own worst
-# slack is shown as well.
+# The scan paths, from each flop to the scan input of the next one in its chain and from the
+# last flops to scan_out, are among those judged above. Scan shift alone times the paths to
+# scan_out, and the scan inputs at the shift period; the functional mode times the scan
+# inputs at the core period. Their own worst slack is shown as well.
 if {$mode eq "shift"} {
     foreach {group to} [list "scan inputs" [get_pins */SI] "scan outputs" [get_ports scan_out*]] {
         foreach {check delay} {setup max hold min} {
