@@ -545,19 +545,19 @@ A lane applies a session or list command in a slot that no lookup needs. A
 slot is free in a cycle when the header that would read the session memories
 in that cycle is absent, a header-check exception, NOLOC or NOFUNC. The
 command at the lane's position in the queue claims the first free slot,
-except that a list command claims none in the three cycles after the previous
-list command's slot. A session write is
-applied to the session memory in that slot, and a list write is applied to
-the list memories three cycles later in the same slot, which then carries no
-list read. Writes therefore wait for as long as a lane stays saturated with
-lookups, and QUEUE shows what each lane has still to apply.
+except that a list command claims none in the three cycles after the
+previous list command's slot. A session write is applied to the session
+memory in that slot, and a list write is applied to the list memories three
+cycles later in the same slot, which then carries no list read. Writes
+therefore wait for as long as a lane stays saturated with lookups, and QUEUE
+shows what each lane has still to apply.
 
 A locator command is applied once it is at the head of the queue and both
 lanes have applied every earlier command, four cycles after the slot in
-which the last lane applies the command ahead of it. No lane claims a slot for a session
-or list command in the three cycles after a locator command is applied,
-because headers that matched the old entry are still on their way to the
-session lookup.
+which the last lane applies the command ahead of it. No lane claims a slot
+for a session or list command in the three cycles after a locator command is
+applied, because headers that matched the old entry are still on their way
+to the session lookup.
 
 As a result every header sees the tables as one point in the command order.
 It sees every command before that point and none after it, whatever the
@@ -612,10 +612,11 @@ Fabric reset
 ``clk_ahb``. While it is low, ``ahb_hreadyout`` is high and no transfer is
 taken. A transfer in the first cycle after it rises is taken. It clears the
 AHB state and the sticky bits. It does not change the staging data,
-COUNT_HI, the tables, the counters, the queue, the reload flag or the headers. A commit or
-mailbox read in progress when the fabric reset is asserted completes in the
-core, or does not, and its answer is lost. The mailbox finishes that exchange
-by itself, and a new access waits for it with wait states.
+COUNT_HI, the tables, the counters, the queue, the reload flag or the
+headers. A commit or mailbox read in progress when the fabric reset is
+asserted completes in the core, or does not, and its answer is lost. The
+mailbox finishes that exchange by itself, and a new access waits for it with
+wait states.
 
 Scan
 ----

@@ -135,11 +135,11 @@ whose held command and data are qualified by the synchronised request. The
 core copies the command into a queue of four. Each lane applies session and
 list writes in slots that carry no lookup. A session write lands at stage 6
 and a list write, which waits three cycles in one holding register on its
-way to the list memories, at stage 9 of the same slot, so every header sees both
-tables as they stood at one point of the command order. A locator write waits
-until both lanes have applied every earlier command and then blocks claims for
-three cycles, until the headers that matched the old entry have passed the
-session lookup.
+way to the list memories, at stage 9 of the same slot, so every header sees
+both tables as they stood at one point of the command order. A locator write
+waits until both lanes have applied every earlier command and then blocks
+claims for three cycles, until the headers that matched the old entry have
+passed the session lookup.
 
 The reload flag sits in the core domain. A core reset sets it, and only a
 commit that asks for it clears it, so no fabric reset can hide a cleared
