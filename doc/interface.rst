@@ -553,7 +553,7 @@ therefore wait for as long as a lane stays saturated with lookups, and QUEUE
 shows what each lane has still to apply.
 
 A locator command is applied once it is at the head of the queue and both
-lanes have applied every earlier command, four cycles after the slot in
+lanes have applied every earlier command, three cycles after the slot in
 which the last lane applies the command ahead of it. No lane claims a slot
 for a session or list command in the three cycles after a locator command is
 applied, because headers that matched the old entry are still on their way
