@@ -201,8 +201,9 @@ route: $(BUILD)/9_4_route_repair.odb
 
 # CLOCK DRIVERS AND TRANSITION ECO ON THE ROUTES
 # The stages route_clock and eco_slew above. route_clock sizes the tree's own drivers of the
-# clock nets that come out of extraction near the clock limit and adds no cell to a clock
-# net; a clock gate whose port registers arrive late against the register mean takes, with
+# clock nets that come out of extraction near the clock limit, and a net still over the
+# limit itself behind the strongest driver of its kind gets a tree buffer halfway to its far
+# pins; a clock gate whose port registers arrive late against the register mean takes, with
 # the tree below it, the fastest threshold voltage of its cells. eco_slew takes the data
 # pins over the transition limits at SS, with the case on
 # scan_en lifted: their drivers take stronger cells of their own kind, and a driver at its

@@ -188,6 +188,32 @@ proc center {inst} {
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# A split buffer halfway over a memory was legalized to the band's edge, which left the wire
+# over the memory whole (run r37). It goes to the middle of the nearest channel beside that
+# memory instead, at the same height.
+proc clear_of_memories {x y} {
+    set boxes [lmap memory [find_memories] { [dict get $memory inst] getBBox }]
+    foreach box $boxes {
+        if {$x < [um [$box xMin]] || $x > [um [$box xMax]] || $y < [um [$box yMin]] || $y > [um [$box yMax]]} continue
+        set best ""
+        foreach other $boxes {
+            if {abs([$other yMin] - [$box yMin]) > [dbu 1.0]} continue
+            foreach {left right} [list [$box xMax] [$other xMin] [$other xMax] [$box xMin]] {
+                set gap [expr {[um $right] - [um $left]}]
+                if {$gap <= 0 || $gap > 2 * $::channel_width} continue
+                set centre [expr {([um $left] + [um $right]) / 2}]
+                if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+                    set best $centre
+                }
+            }
+        }
+        if {$best ne ""} {
+            return [list $best $y]
+        }
+    }
+    return [list $x $y]
+}
+
 proc driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -29,32 +29,6 @@ set data_limit [overlay_limit data_path]
 set_max_transition [expr {$data_limit * $eco_slew_flag}] [current_design]
 set_max_transition -data_path [expr {$data_limit * $eco_slew_flag}] [all_clocks]
 
-# A split buffer halfway over a memory was legalized to the band's edge, which left the wire
-# over the memory whole (run r37). It goes to the middle of the nearest channel beside that
-# memory instead, at the same height.
-proc clear_of_memories {x y} {
-    set boxes [lmap memory [find_memories] { [dict get $memory inst] getBBox }]
-    foreach box $boxes {
-        if {$x < [um [$box xMin]] || $x > [um [$box xMax]] || $y < [um [$box yMin]] || $y > [um [$box yMax]]} continue
-        set best ""
-        foreach other $boxes {
-            if {abs([$other yMin] - [$box yMin]) > [dbu 1.0]} continue
-            foreach {left right} [list [$box xMax] [$other xMin] [$other xMax] [$box xMin]] {
-                set gap [expr {[um $right] - [um $left]}]
-                if {$gap <= 0 || $gap > 2 * $::channel_width} continue
-                set centre [expr {([um $left] + [um $right]) / 2}]
-                if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
-                    set best $centre
-                }
-            }
-        }
-        if {$best ne ""} {
-            return [list $best $y]
-        }
-    }
-    return [list $x $y]
-}
-
 set log [open $reports/$report_name.cells.txt w]
 set split {}
 for {set round 1} {1} {incr round} {

@@ -11,25 +11,42 @@ foreach net [concat $clock_trunk_nets $clock_leaf_nets] {
 # gated trunks come out of extraction over the 60 ps limit, though the tree aimed below it.
 # Sized in the tree stage, the same drivers moved the placement and routing of everything
 # after it. Here the driver of each clock net over clock_slew_aim of the limit takes a
-# stronger cell of its own kind and Vt on the routed design, and no cell is added to a clock
-# net. A larger driver loads the net before it, so each round extracts again.
+# stronger cell of its own kind and Vt on the routed design. A larger driver loads the net
+# before it, so each round extracts again.
+#
+# WIRE-LIMITED CLOCK NETS
+# A net whose driver is already the strongest of its kind can still be over the limit itself,
+# because the slew grows along a long wire: the root of a gated trunk drives buffers spread
+# across the lane's band, and its far pins read over 60 ps while its own output reads under
+# 40. Such a net, and only such a net, is split: a tree buffer halfway between the driver and
+# its pins over the aim on the side of its worst pin takes those pins. The split puts the
+# buffer's delay into those branches' arrival, so the hold ECO that follows sees it, and a
+# net between the aim and the limit keeps its arrival and stays as it is. Each net is split
+# once.
 set clock_limit [overlay_limit clock_path]
 set aim [expr {$clock_limit * $clock_slew_aim}]
+set split_cell [lindex $clock_buffers end]
 set log [open $reports/route_clock.cells.txt w]
+set split {}
 for {set round 1} {1} {incr round} {
     extract_routes $reports/route_clock.SS.spef
 
     set_max_transition -clock_path $aim [all_clocks]
     set drivers {}
+    set over_aim {}
     foreach violator [slew_violators] {
         lassign $violator name limit slew pin
         if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![dict exists $clock_net_names [[$pin getNet] getName]]} continue
         set from [driver [$pin getNet]]
         if {$from eq "NULL"} continue
         set inst [$from getInst]
+        set net_name [[$pin getNet] getName]
+        if {[$pin isInputSignal]} {
+            dict lappend over_aim $net_name [list $name $pin]
+        }
         set ratio [expr {$slew / $aim}]
         if {![dict exists $drivers $inst] || $ratio > [lindex [dict get $drivers $inst] 0]} {
-            dict set drivers $inst [list $ratio $slew [[$pin getNet] getName]]
+            dict set drivers $inst [list $ratio $slew $net_name $pin]
         }
     }
     set_max_transition -clock_path $clock_limit [all_clocks]
@@ -39,19 +56,61 @@ for {set round 1} {1} {incr round} {
     set changed 0
     global_route -start_incremental
     dict for {inst entry} $drivers {
-        lassign $entry ratio slew net_name
+        lassign $entry ratio slew net_name worst
         set master [[$inst getMaster] getName]
         set choice [stronger $master $ratio]
-        if {$choice eq ""} {
+        if {$choice ne ""} {
+            resize_routed $inst $choice
+            incr changed
+            puts $log [format "  %-40s %-26s to %-26s %.1f ps on %s" [$inst getName] $master $choice $slew $net_name]
+            continue
+        }
+        if {$slew <= $clock_limit || [dict exists $split $net_name] || ![$worst isInputSignal]} {
             puts $log [format "  %-40s %-26s %.1f ps on %s, no stronger cell" [$inst getName] $master $slew $net_name]
             continue
         }
-        resize_routed $inst $choice
+
+        # SPLIT: the pins over the aim on the worst pin's side of the driver.
+        lassign [center $inst] x0 y0
+        lassign [center [$worst getInst]] xw yw
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry [dict get $over_aim $net_name] {
+            lassign $entry name pin
+            lassign [center [$pin getInst]] x y
+            if {($x - $x0) * ($xw - $x0) + ($y - $y0) * ($yw - $y0) <= 0} continue
+            lappend far [get_pins [string map {[ \\[ ] \\]} $name]]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {![llength $far]} {
+            puts $log [format "  %-40s %-26s %.1f ps on %s, no stronger cell and no pin beyond the driver" [$inst getName] $master $slew $net_name]
+            continue
+        }
+        set x [expr {($x0 + $sum_x / [llength $far]) / 2}]
+        set y [expr {($y0 + $sum_y / [llength $far]) / 2}]
+        lassign [clear_of_memories $x $y] x y
+        set net [$worst getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set cell [insert_buffer -buffer_cell $split_cell -load_pins $far \
+            -location [list $x $y] -buffer_name clock_split -net_name clock_split_net]
+        dict set split $net_name 1
+        dict set clock_net_names [[[$cell findITerm Y] getNet] getName] 1
         incr changed
-        puts $log [format "  %-40s %-26s to %-26s %.1f ps on %s" [$inst getName] $master $choice $slew $net_name]
+        puts $log [format "  %-40s %-26s %.1f ps on %s, no stronger cell: %s splits it at (%.1f, %.1f) for %d pins" \
+            [$inst getName] $master $slew $net_name [$cell getName] $x $y [llength $far]]
     }
     if {!$changed} break
     route_changes route_clock
+}
+foreach violator [slew_violators] {
+    lassign $violator name limit slew pin
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [dict exists $clock_net_names [[$pin getNet] getName]]} {
+        puts $log [format "left over the %.1f ps limit: %s %.1f ps" $limit $name $slew]
+    }
 }
 close $log
 
