@@ -8,7 +8,7 @@ OWN_POWER ?=
 OWN_WORK := build/own
 OWN_RUN = sh tools/layout_check.sh
 OWN_FIGURES = grep -E '^(PASS|FAIL|INFO|Error)'
-OWN_CHECKS := utilization-check vt-check hold-area-check clock-check memory-power-check scan-check clock-wire-check
+OWN_CHECKS := utilization-check vt-check hold-area-check clock-check memory-power-check scan-check clock-wire-check clock-slew-check
 
 # own_input FILE: fails the check at once when its input is missing.
 own_input = @test -f $(1) || { echo "FAIL  no input at $(1)"; exit 1; }
@@ -72,6 +72,27 @@ clock-wire-check:
 	$(call own_input,$(OWN_DEF))
 	@mkdir -p $(OWN_WORK)
 	@EMAP_IN=$(OWN_DB) EMAP_DEF=$(OWN_DEF) EMAP_OUT=$(OWN_WORK)/clock_wires.txt $(OWN_RUN) flow/clock_wires.tcl 2>&1 | tee $(OWN_WORK)/clock_wires.log | $(OWN_FIGURES)
+
+# CLOCK TRANSITION
+# Sign-off judges transitions against its data limit alone, so the 60 ps limit on clock nets
+# is judged here: each mode at SS, TT and FF, a session each. Every session runs, and the
+# check fails if any of them did.
+CLOCK_SLEW_RUNS := func:SS:slow func:TT: func:FF:fast shift:SS:slow shift:TT: shift:FF:fast
+clock-slew-check:
+	$(call own_input,$(OVERLAY))
+	$(call own_input,$(OWN_DB))
+	@mkdir -p $(OWN_WORK)
+	@failed=0; \
+	for run in $(CLOCK_SLEW_RUNS); do \
+		IFS=: read mode corner role <<< "$$run"; \
+		log=$(OWN_WORK)/clock_slew.$$mode.$$corner.log; \
+		EMAP_IN=$(OWN_DB) SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner SIGNOFF_ROLE=$$role $(OWN_RUN) scripts/clock_slew_check.tcl > $$log 2>&1; \
+		status=$$?; \
+		grep -E '^(PASS|FAIL|Error)' $$log; \
+		grep -qE '^(PASS|FAIL)  ' $$log || echo "FAIL  clock transition in $$mode at $$corner: no verdict (see $$log)"; \
+		if [ $$status -ne 0 ] || ! grep -q '^PASS' $$log; then failed=1; fi; \
+	done; \
+	exit $$failed
 
 # SELF-TEST
 # Every check above runs once on a copy of its input that is broken on purpose, and must fail.

@@ -6,7 +6,7 @@ database=${SELFTEST_DB:-build/emap/final/emap.odb}
 start_database=${SELFTEST_START_DB:-build/emap/6_1_scan_swap.odb}
 def=${SELFTEST_DEF:-build/emap/final/emap.def}
 power=${SELFTEST_POWER:-$(ls -t build/signoff/*/power/instances.tsv build/signoff-*/power/instances.tsv 2>/dev/null | head -1)}
-checks=${SELFTEST_CHECKS:-utilization-check vt-check hold-area-check clock-check memory-power-check scan-check clock-wire-check}
+checks=${SELFTEST_CHECKS:-utilization-check vt-check hold-area-check clock-check memory-power-check scan-check clock-wire-check clock-slew-check}
 threads=${SELFTEST_THREADS:-4}
 export EMAP_THREADS=$threads
 mkdir -p "$work"
@@ -63,6 +63,9 @@ for check in $checks; do
     clock-wire-check)
       bad=$work/clock_wires.def
       broken=$(break_copy $check low_trunk.tcl "$database" "$bad") && input=OWN_DEF=$bad ;;
+    clock-slew-check)
+      bad=$work/clock_slew.odb
+      broken=$(break_copy $check weak_clock_driver.tcl "$database" "$bad") && input=OWN_DB=$bad ;;
     *)
       broken="no bad input is made for this check"
       false ;;
