@@ -86,7 +86,8 @@ on the revised plan. Bench runs are named by their ``+test`` argument.
        slew
      - Serious
      - Every memory turns its clock end to its own lane's band
-     - Floorplan check (orientation), clock slew in sign-off
+     - Floorplan check (orientation), own clock transition check
+       (``clock-slew-check``)
    * - 12
      - The power estimate left out the memories' clock energy
      - Serious
@@ -126,12 +127,13 @@ on the revised plan. Bench runs are named by their ``+test`` argument.
      - No final check applies the aging derates or the 60 ps clock
        transition
      - Serious
-     - None needed in a script of our own. Both SDCs source the long-life
-       overlay, so the sign-off command's setup and hold in both modes and
-       corners carry OCV and aging, and its transition check holds clock
-       nets to the overlay's 60 ps
+     - Both SDCs source the long-life overlay, so the sign-off command's
+       setup and hold in both modes and corners carry OCV and aging. Its
+       transition check judges the data limit alone, so an own check holds
+       every clock pin to the overlay's 60 ps in both modes at SS, TT and FF
      - Sign-off ``slack`` and ``electrical`` in the whole run r06, which
-       found the FF hold and scan-enable slew misses that r07 repairs
+       found the FF hold and scan-enable slew misses that r07 repairs; own
+       ``clock-slew-check`` (fails on 275541a's layout at SS, run r43)
    * - 18
      - A routing header of another type in front of the inner packet is
        stripped as if it were absent

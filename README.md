@@ -259,7 +259,11 @@ layout steps, which run in order on 8. `make signoff` rebuilds every
 stage from a clean checkout to GDS and runs the whole sign-off and the
 project's own checks. `make own-checks` runs those checks alone on the final
 database, and `make own-selftest` runs each of them once on a copy of its
-input that is broken on purpose, which it must fail. The scripts that break
+input that is broken on purpose, which it must fail. The sign-off command
+judges transitions against its data limit of 80 ps alone, and passes a clock
+pin over the specification's 60 ps, so the own check `clock-slew-check`
+stands in for the clock limit: every pin of the clock network, in both modes
+at SS, TT and FF, on the router's own extraction. The scripts that break
 those copies are test cases in `tests/cases/own/`. `make handoff` builds
 the hand-off views into `build/emap/handoff` from the final database and GDS,
 reads each of them back, and sets the timing models against the block's own
