@@ -444,6 +444,18 @@ check's time or verdict. The logs of r17, r18 and r21 show version 1.6d.
      - 0
      - 115,176
      - 73.3%
+   * - `r43 <r43_clock_split_signoff.rst>`_
+     - 80cb890 (275541a's layout for the clock check)
+     - Whole sign-off, SIGNOFF OPEN (goals: cell area); two clock nets
+       split in route_clock; own clock transition check passes (fails on
+       275541a's layout at SS, 62.4 ps)
+     - +24.2 (sign-off), +10.5 (flow, SS)
+     - 0
+     - +1.0 (sign-off, FF)
+     - Router checker clean
+     - 0
+     - 115,257
+     - 73.3%
 
 Layout picture
 --------------

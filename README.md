@@ -23,16 +23,26 @@ passing, and the project's own checks pass.
 Release 1.3, commit 411118e, is **not signed off**. `make signoff` on a
 clean clone of e328a66 (run r38), whose layout scripts 411118e keeps
 unchanged, gives SIGNOFF OPEN: 26 checks pass, and the goals check is open
-on the cell area target alone, 19,303 um2 against at most 18,700, listed in
-[signoff/pending](signoff/pending) after the four causes of run r37. The
-power target is met by an estimate of 162.30 mW against at most 165. Every
-target of the specification is met, those that rest on the memories' view
-by estimates, and the project's own checks pass at 411118e on r38's
-build. Commit 4c6db23, which adds the scan shift mode to the CI flow check
-and changes no layout, gives the same: `make signoff` on a clean clone of it
-(run r42) builds every database byte for byte as a clean clone of 0d24e18
-does, and gives SIGNOFF OPEN with every figure of r38. The table gives where
-each target stands in 1.3.
+on the cell area target alone, 19,303 um2 against at most 18,700. Its
+layout breaks the specification's 60 ps clock transition at one pin at SS,
+clkbuf_2_0__f__031386_/A of a gated trunk in lane 0, at 61.0 ps on the
+sign-off command's SS parasitics and 62.4 ps in the own clock transition
+check (run r43, on 275541a, whose layout is 1.3's). The sign-off command
+does not show it: its transition check judges the data limit, and its
+clock check the registers' clock pins alone. Releases 1.1 and 1.2 were not
+judged against the clock limit at the tree's own pins.
+
+Commit 80cb890 splits a clock net that stays over the limit behind the
+strongest driver of its kind, and adds the own check `clock-slew-check`,
+which judges every clock pin in both modes at SS, TT and FF. `make signoff`
+on a clean clone of it (run r43) gives SIGNOFF OPEN: 26 checks pass, and
+the goals check is open on the cell area target alone, 19,309 um2 against
+at most 18,700, listed in [signoff/pending](signoff/pending) after the four
+causes of run r37. The power target is met by an estimate of 162.33 mW
+against at most 165. Every target of the specification is met, those that
+rest on the memories' view by estimates, and the project's own checks pass,
+the clock transition check at 53.5 ps at SS. The table gives where each
+target stands at 80cb890.
 
 The memories' Liberty view has one operating condition, typical at 0.7 V and
 25 C, and the flow and sign-off read it at SS and FF alike, so the memories'
@@ -42,31 +52,30 @@ and power, power and drop) are estimates.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Setup, every mode, with aging | met | estimate +25.4 ps (sign-off slack, 36 of 36 items); +13.7 ps at SS in the flow's own report | r38, r42 |
-| Hold, every mode, with aging | met | estimates +1.0 ps at FF, +5.1 ps at SS (sign-off slack) | r38, r42 |
-| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs and in both modes' port tables, met within the setup figure (estimate) | r38, r42 |
-| Port registers against the register mean | within 5% of the period (35.7 ps) | 30.6 ps at SS, 23.3 ps at FF, 0 of 2,629 over | r38, r42 |
-| Latency | at most 13 cycles | 12 | bench `workload`, r38, r42 |
-| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r38, r42 |
-| SLVT share | at most 25% of cells | 11.6% | r38, r42, own check |
-| Hold buffers | under 7% of cell area | 2.74% (6,863 cells) | r38, r42, own check |
-| Static IR drop | 2.5% per rail | estimates 0.61% VDD, 0.61% VSS | r38, r42 |
-| Memory power against the IR figure | 2.5 mW a memory | estimate at least 3.91 mW, so the IR run is not optimistic | r38, r42, own check |
-| Maximum transition | 80 ps data, 60 ps clock | met in both modes at SS, TT and FF (estimate at the memories' pins) | r38, r42 |
-| Memory clock lead at FF | each memory input keeps 10 ps of hold slack (plan) | estimate least 43.7 ps of slack; leads 32.1 to 84.0 ps | r38, r42, own check |
-| Clock trunk and leaf layers | trunk on M6 and M7, leaves on M2 to M5, beyond pin access | 0 of 964 trunk nets and 0 of 2,176 leaf nets off their layers | r38, r42, own check |
-| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck clean on 157 windows in each of two draws; LVS pass | r38, r41, r42 |
-| Equivalence, routed netlist to RTL | proved | proved | r38, r42 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 (25 by the main bench alone), 17 of 20 | r38, r42 |
-| Coverage | 90% lines and branches | 100%, 100% | r38, r42 |
-| Power (recovery target) | at most 165 mW | estimate 162.30 mW (1.2: 172.91, 1.1: 173.35), met | r38, r42 |
-| Cell area (recovery target) | at most 18,700 um2 | 19,303 um2 (1.2: 20,181, 1.1: 20,240), open | r38, r42 |
-| Synthesized cells | | 55,437 | r38, r42 |
+| Setup, every mode, with aging | met | estimate +24.2 ps (sign-off slack, 36 of 36 items); +10.5 ps at SS in the flow's own report | r43 |
+| Hold, every mode, with aging | met | estimates +1.0 ps at FF, +5.8 ps at SS (sign-off slack) | r43 |
+| Header-in, header-out, AHB port budgets | 285, 355, 900 ps | in both SDCs and in both modes' port tables, met within the setup figure (estimate) | r43 |
+| Port registers against the register mean | within 5% of the period (35.7 ps) | 29.7 ps at SS, 22.3 ps at FF, 0 of 2,629 over | r43 |
+| Latency | at most 13 cycles | 12 | bench `workload`, r43 |
+| Throughput | at least 2,800 Mpps | 2,801 | bench `workload`, r43 |
+| SLVT share | at most 25% of cells | 11.5% | r43, own check |
+| Hold buffers | under 7% of cell area | 2.77% (6,944 cells) | r43, own check |
+| Static IR drop | 2.5% per rail | estimates 0.61% VDD, 0.61% VSS | r43 |
+| Memory power against the IR figure | 2.5 mW a memory | estimate at least 3.91 mW, so the IR run is not optimistic | r43, own check |
+| Maximum transition | 80 ps data, 60 ps clock | met in both modes at SS, TT and FF: data worst 76.2 ps at SS (sign-off); clock worst 53.5 ps at SS (own check), 55.1 ps on sign-off's SS parasitics; estimates at the memories' pins | r43, own check |
+| Memory clock lead at FF | each memory input keeps 10 ps of hold slack (plan) | estimate least 43.8 ps of slack; leads 33.2 to 83.8 ps | r43, own check |
+| Clock trunk and leaf layers | trunk on M6 and M7, leaves on M2 to M5, beyond pin access | 0 of 966 trunk nets and 0 of 2,176 leaf nets off their layers | r43, own check |
+| Router DRC, deck DRC, LVS | none, none, pass | 0 router markers; deck clean on 157 windows; LVS pass; the deck's second draw (r41) was of 1.3's layout | r43 |
+| Equivalence, routed netlist to RTL | proved | proved | r43 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 (25 by the main bench alone), 17 of 20 | r43 |
+| Coverage | 90% lines and branches | 100%, 100% | r43 |
+| Power (recovery target) | at most 165 mW | estimate 162.33 mW (1.3: 162.30, 1.2: 172.91, 1.1: 173.35), met | r43 |
+| Cell area (recovery target) | at most 18,700 um2 | 19,309 um2 (1.3: 19,303, 1.2: 20,181, 1.1: 20,240), open | r43 |
+| Synthesized cells | | 55,437 | r43 |
 | Outline | height 1.5 x width, 66% start | die 220.158 x 330.210 um, frozen at 51e5d5e; core set in 0.27 um at north and south; 64.6% start with 1.3's smaller netlist | frozen at 51e5d5e, core from 1.2 |
 
-Figures come from run r38, the whole sign-off (`make signoff`) on a clean
-clone of commit e328a66, and run r42, the same on a clean clone of 4c6db23,
-gave each of them again. Open items stand in
+Figures come from run r43, the whole sign-off (`make signoff`) on a clean
+clone of commit 80cb890, with the project's own checks. Open items stand in
 [signoff/pending](signoff/pending), and [runs/](runs/) holds each run's
 record. Each release is named here by its commit, because a clone carries
 no tags.
