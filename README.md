@@ -32,17 +32,18 @@ does not show it: its transition check judges the data limit, and its
 clock check the registers' clock pins alone. Releases 1.1 and 1.2 were not
 judged against the clock limit at the tree's own pins.
 
-Commit 80cb890 splits a clock net that stays over the limit behind the
-strongest driver of its kind, and adds the own check `clock-slew-check`,
-which judges every clock pin in both modes at SS, TT and FF. `make signoff`
-on a clean clone of it (run r43) gives SIGNOFF OPEN: 26 checks pass, and
-the goals check is open on the cell area target alone, 19,309 um2 against
-at most 18,700, listed in [signoff/pending](signoff/pending) after the four
-causes of run r37. The power target is met by an estimate of 162.33 mW
-against at most 165. Every target of the specification is met, those that
-rest on the memories' view by estimates, and the project's own checks pass,
-the clock transition check at 53.5 ps at SS. The table gives where each
-target stands at 80cb890.
+Commit 4c8cc34 splits a clock net that stays over the limit behind the
+strongest driver of its kind, and a18627e adds the own check
+`clock-slew-check`, which judges every clock pin in both modes at SS, TT
+and FF. `make signoff` on a clean clone of 80cb890, which holds both (run
+r43), gives SIGNOFF OPEN: 26 checks pass, and the goals check is open on
+the cell area target alone, 19,309 um2 against at most 18,700, listed in
+[signoff/pending](signoff/pending) after the four causes of run r37. The
+power target is met by an estimate of 162.33 mW against at most 165. Every
+target of the specification is met, those that rest on the memories' view
+by estimates, and the project's own checks pass, the clock transition
+check at 53.5 ps at SS. The table gives where each target stands at
+80cb890.
 
 The memories' Liberty view has one operating condition, typical at 0.7 V and
 25 C, and the flow and sign-off read it at SS and FF alike, so the memories'
