@@ -1,8 +1,5 @@
 source flow/common.tcl
-load_stage
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+load_routed_stage
 set block [ord::get_db_block]
 set corner $::env(SIGNOFF_CORNER)
 set mode $::env(SIGNOFF_MODE)
@@ -29,10 +26,9 @@ extract_routes $reports/clock_slew_check.$mode.$corner.spef
 puts "INFO  [file tail $::env(EMAP_IN)] in $mode at $corner, parasitics extracted from $wired routed nets"
 
 set limit [overlay_limit clock_path]
-lassign [clock_nets] pin_nets trunk_nets leaf_nets
-set nets [concat $pin_nets $trunk_nets $leaf_nets]
-if {![llength $trunk_nets] || ![llength $leaf_nets]} {
-    error "no clock tree in $::env(EMAP_IN): [llength $trunk_nets] trunk and [llength $leaf_nets] leaf nets"
+set nets [concat $clock_pin_nets $clock_trunk_nets $clock_leaf_nets]
+if {![llength $clock_trunk_nets] || ![llength $clock_leaf_nets]} {
+    error "no clock tree in $::env(EMAP_IN): [llength $clock_trunk_nets] trunk and [llength $clock_leaf_nets] leaf nets"
 }
 
 # Each pin's slew is the larger of its rising and falling transitions at their worst.

@@ -1,17 +1,13 @@
 source flow/common.tcl
-load_stage
-set ::clock_tree_built 1
-read_constraints
-set_routing
+load_routed_stage
 set block [ord::get_db_block]
 
 # LONGEST TRUNK
 # The driver of the clock trunk net with the longest wire becomes the kit's weakest buffer
 # of its Vt. Its nets are routed again like an ECO, so that extraction finds no open net.
-lassign [clock_nets] pin_nets trunk_nets leaf_nets
 set longest ""
 set length 0
-foreach net $trunk_nets {
+foreach net $clock_trunk_nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     if {[$wire getLength] > $length} {
